@@ -1,0 +1,38 @@
+// Frame and band sequencer
+
+module frame_seq (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic        in_sof,
+  input  logic        in_eol,
+  input  logic        ctrl_comp_en,
+  input  logic        ctrl_aging_en,
+  input  logic        ctrl_ir_en,
+  output logic        pair_comp,
+  output logic        pair_accum,
+  output logic [9:0]  pair_index,
+  output logic [10:0] line_index,
+  output logic        prefetch_start,
+  output logic [10:0] prefetch_line,
+  output logic        live_comp,
+  output logic        live_aging,
+  output logic        live_ir,
+  output logic        ir_in_use,
+  output logic        ir_buf_sel,
+  output logic        in_frame,
+  output logic        ready,
+  output logic        fsp,
+  output logic        ir_start,
+  output logic        ir_busy,
+  output logic        update_start,
+  output logic [5:0]  update_band,
+  output logic        err_early_sof,
+  output logic        err_line_length,
+  output logic        err_short_hblank,
+  output logic        err_stray_pair,
+  output logic        err_ir_overrun,
+  output logic        frame_end_good,
+  output logic        frame_end_bad
+);
+endmodule
