@@ -6,4 +6,12 @@ module clock_gate (
   input  logic test_enable,
   output logic gclk
 );
+
+  sky130_fd_sc_hd__sdlclkp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
 endmodule

@@ -8,4 +8,17 @@ module sync_bit #(
   input  logic d,
   output logic q
 );
+
+  logic [STAGES-1:0] stage_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_q <= '0;
+    end else begin
+      stage_q <= {stage_q[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage_q[STAGES-1];
+
 endmodule
