@@ -37,7 +37,8 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=regs", "+test=resets +seed=1", "+test=reset_sweep",
+                 "+test=blanking", "+test=malformed", "+test=aging"]
   },
   "spec": "doc/plan.rst",
   "model": "model/comp_engine_model.sv",

@@ -1,0 +1,202 @@
+comp_engine test plan
+=====================
+
+The testbench ``comp_engine_tb`` drives ``comp_engine`` and the reference
+model ``comp_engine_model`` from the same inputs and compares every output of
+the two, ``pix_out_*`` and ``scan_out`` at both edges of ``pclk`` and
+``ring_out_*`` at both edges of ``ring_clk``. A difference is reported with
+its time, the signal and both values. Beside the comparison, the testbench
+checks at the ports what the comp_engine interface states directly, so a
+fault shared by the model and the RTL is still found where the interface
+fixes the answer.
+
+Testbench
+---------
+
+``pclk`` runs at the period given by ``+period_ns`` (13.333 ns when absent)
+and ``ring_clk`` at 40 ns, offset from ``pclk``. Inputs are driven on the
+falling edge of their clock, so every value is stable at the sampling edge.
+``scan_en``, ``test_mode`` and ``scan_in`` are held low. Both resets are low
+for 400 ns at the start, and the comparison starts when they have acted.
+Resets driven by the tests are applied at instants at least 1 ns away from
+every rising edge, at the minimum lengths of the interface (160 ns each)
+unless a test says otherwise.
+
+The pixel side keeps a queue of the pairs sampled at the input. Each pair
+must leave exactly six edges later with the same ``pix_out_sof`` and
+``pix_out_eol``. Its data are checked against one of three expectations set
+by the test: unchanged (bypass, bad frames, enables off), a constant gain
+(flat aging curves with slope 0 and IR gains at unity, so that the output is
+``min((c * base + 1024) >> 11, 1023)`` whatever the aging map holds), or the
+model alone. Pairs that a ``pix_rst_n`` may cut are accepted either way, and
+pairs sampled while the pclk domain is in reset must not appear. While
+``pix_out_valid`` is low, ``pix_out_sof`` and ``pix_out_eol`` must be low and
+``pix_out_data`` must hold the last pair, or zero in reset.
+
+The ring side checks that every byte leaves exactly 20 cycles after it
+entered, that only bytes 3 to 7 of complete packets for node 6'h21 change,
+and that ``ring_out_data`` is zero while ``ring_out_valid`` is low. The ring
+master sends an 8-byte packet and collects it 20 cycles later, returning the
+read data and status. Long transfers, such as the whole aging map, send one
+packet every 16 cycles, so each launch comes after the response of the one
+before.
+
+The direct checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+   * - Latency of six cycles between the sampling edges, for every pair
+     - Every run
+   * - Ring forwarding delay of 20 cycles and unchanged foreign bytes
+     - Every run
+   * - Reset value of every register, and of ``STATUS`` bit 13 (ready)
+     - regs, resets
+   * - Status code of every access the tests make
+     - Every run
+   * - ``STATUS`` sticky bits after each geometry error, and the bits in
+       effect (8 to 13) around frame-start points
+     - regs, blanking, malformed, workload
+   * - ``FRAME_COUNT`` after each sequence of frames
+     - regs, blanking, malformed, workload
+   * - LFSR stepped three times for each updated tile, from the value written
+     - workload, aging
+
+Running
+-------
+
+Build with Verilator from the repository root, with the design files listed
+in ``design.json`` and the two kit SRAM models and a behavioural
+``sky130_fd_sc_hd__sdlclkp_1``:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module comp_engine_tb \
+       <design files> <SRAM models> <clock gate> model/comp_engine_model.sv tb/comp_engine_tb.sv
+
+Select a run with ``+test=NAME`` and, for the random traffic of ``resets``,
+``+seed=N``. ``+max_errors=N`` (10 by default) sets how many errors end the
+run early. Every run prints its steps as it goes, has a watchdog on simulated
+time, and ends with ``BENCH PASS`` or ``BENCH FAIL``. The workload run also
+prints ``FIGURE throughput_mpix_s`` (pixels of whole lines leaving the DUT per
+second of active video, from the port cycles and the period) and
+``FIGURE latency_cycles`` (the largest latency seen).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Findings
+     - Simulated
+   * - ``+test=workload``
+     - The aging map (2,040 words with codes from 0 to 1,023), LFSR, gamma
+       tables, aging curves and ladder coefficients are restored and
+       committed. A short frame is followed by two full 1080 x 1920 frames
+       with compensation, aging and the IR model on. The images vary by tile
+       and zone, with codes of 0 and 1023, tile gains of 0 and 4095, and
+       zones whose IR gain is clamped at 1023 next to zones at 0.
+       Coefficient writes are refused while the IR model runs, and a sof
+       arrives while it runs. The IR model is then off for a frame with a
+       new image and enabled again, and the IR gains must stay at unity in
+       the frame after. Compensation is cleared inside a frame. The LFSR,
+       frame counts and the aged map are read back at the end.
+     - DR-1, DR-3, DR-5, R2-3
+     - 33 ms
+   * - ``+test=regs``
+     - Every register is read at reset, written and read back (all ones for
+       the widths, distinct values against aliasing). Writes to read-only
+       registers, addresses without a register, guarded writes while an
+       enable is set or in effect, and an LFSR of zero must be refused.
+       ``STATUS`` bits are cleared by writing ones. A commit written inside
+       a frame applies at the next frame, line 0 included. ``CTRL`` is
+       written to land two and one cycles before, at, and one cycle after
+       the frame-start point.
+     - DR-3, R2-4
+     - 1.4 ms
+   * - ``+test=resets +seed=1``
+     - ``pix_rst_n`` alone and ``ring_rst_n`` alone hit pairs in flow and an
+       access in flight, and an access follows in the first cycle after each
+       reset ends. Both resets together start from random pixel and ring
+       traffic, three times. An odd number of accesses is followed by a
+       reset of either side alone. ``pclk`` is stopped after a launch, which
+       gives PENDING and then BUSY, and either a ``pix_rst_n`` discards the
+       write or a restart completes it.
+     - DR-2, R2-1
+     - 0.4 ms
+   * - ``+test=reset_sweep``
+     - A ``pix_rst_n`` falls at every ``pclk`` cycle from before the launch
+       of an aging-map access to after its response, and a ``ring_rst_n`` at
+       every ``ring_clk`` cycle of the same span. After each, the word holds
+       the old or the new value, and the next write reads back.
+     - DR-2, R2-1
+     - 0.4 ms
+   * - ``+test=blanking``
+     - Vertical blanking of exactly 4,096 cycles and horizontal blanking of
+       exactly 32 cycles are compensated. One cycle less of each is flagged
+       and passed unchanged. The run also sends a sof inside a frame, a frame
+       of stray pairs without sof, a late sof after stray pairs, and stray
+       pairs in vertical blanking.
+     - DR-4
+     - 0.7 ms
+   * - ``+test=malformed``
+     - Lines that are too long or too short, a missing eol, and frames with
+       too few or too many lines are flagged. The first lines of the next
+       frame are compensated again.
+     - DR-4
+     - 0.8 ms
+   * - ``+test=aging``
+     - One band is updated, the map and LFSR are read over the ring, the
+       pclk side is reset, both are written back, and another band is
+       updated from the restored LFSR. A ``pix_rst_n`` then falls 12 and 40
+       cycles into the update of band 1, and the tile rows around it are
+       read back.
+     - R2-2, R2-5
+     - 7.9 ms
+
+Cases named in the runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+   * - R2-1
+     - A reset of either side during a transfer neither replays nor invents
+       an access. The sweep places the reset at every cycle from before the
+       launch to after the response. A reset before the launch gives BUSY
+       and no write, one between the launch and the answer gives FAILED, and
+       one after the answer leaves the status of the access.
+   * - R2-2
+     - The LFSR is saved and restored with the map. After the restore, the
+       LFSR reads the saved value and then steps 102 times for the band that
+       is updated, not from 32'h1D87_2B41.
+   * - R2-3
+     - The latency, counted between the sampling edges at the two ports, is
+       six for every pair of every run.
+   * - R2-4
+     - A commit requested before the frame-start point applies to line 0 of
+       the next frame too, with the next sof at the end of minimum vertical
+       blanking.
+   * - R2-5
+     - A pclk reset during an aging-map write damages no other tile. Tile
+       rows other than the one being updated keep their words, the updated
+       tiles of that row form a run from column 0, and no code falls.
+
+Notes
+-----
+
+The IR ladder, the aging curves with slope and the aging update are checked
+against the model only. The window of the R2-1 sweep uses the synchronizer
+depths of the design specification: the access is taken at the fourth
+``pclk`` edge after the launch, a map access is acknowledged six edges later,
+and the acknowledge takes three ``ring_clk`` flops. One ``ring_clk`` cycle
+either side of that answer may report FAILED or the normal status. Which
+tiles of the row under update are written before a pclk reset is not fixed
+by the specification, so the testbench checks R2-5 directly and the map
+read-back against the model.
