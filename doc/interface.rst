@@ -192,8 +192,8 @@ follows it.
      - Result
    * - ``pix_in_sof`` before the engine is ready (in vertical blanking, or
        inside a frame)
-     - ``EARLY_SOF``, and ``IR_OVERRUN`` if the IR model of the previous frame
-       was running
+     - ``EARLY_SOF``, and ``IR_OVERRUN`` if it arrives while coefficient
+       writes are refused because the IR model runs
      - The new frame is bad from its first pair. A frame that it cuts short is
        bad as well, and the frame-start point after it is cancelled.
    * - A line whose ``pix_in_eol`` is not on pair 539, or pair 539 without
@@ -211,7 +211,10 @@ follows it.
 
 The pair counter keeps counting in a line that is too long, and an early
 ``pix_in_eol`` still ends its line, so a bad frame still ends at its 1,920th
-``pix_in_eol``.
+``pix_in_eol``. Every pair of a bad frame is still checked, so later errors
+set their bits too. A ``pix_in_sof`` in vertical blanking does not make the
+frame before it bad: its band 59 update and IR model still run, but the
+frame-start point is cancelled and no swap follows.
 
 Register ring
 -------------
@@ -264,8 +267,14 @@ The response is decided when byte 3 of the packet reaches the output register,
 runs, every access is answered within that window, which is why the
 forwarding delay is 20 cycles.
 
-A read that is not answered in time leaves the read data bytes as the master
-sent them. Only one access is outstanding at a time.
+Bytes 3 to 6 of a read that is answered carry its data, which is zero unless
+the status is OK. Bytes 3 to 6 of a write, and of a read that is not answered
+(BUSY, PENDING or FAILED), pass as the master sent them.
+
+Only one access is outstanding at a time. An access is outstanding from its
+launch to its response edge, and one that went PENDING until its answer
+arrives, so the next packet must launch at least 15 cycles after the one
+before it. A packet that launches earlier gets BUSY.
 
 Status codes
 ~~~~~~~~~~~~
@@ -297,8 +306,9 @@ Status codes
      - No register at this address. Nothing changed.
    * - 8'h06
      - FAILED
-     - A reset of either domain hit the access before its answer. A write may
-       or may not have taken effect.
+     - A reset of either domain came between the launch and the response
+       edge, even if the answer had arrived. A write may or may not have
+       taken effect.
 
 Crossing and resets
 ~~~~~~~~~~~~~~~~~~~
@@ -339,12 +349,12 @@ frame never mixes two curves.
      - RW
      - 0
      - [0] ``COMP_EN``, [1] ``AGING_EN``, [2] ``IR_EN``; [3] ``COMMIT``:
-       writing 1 requests a commit, and it reads 1 until the frame-start point
-       performs it
+       writing 1 requests a commit, writing 0 has no effect, and it reads 1
+       until the frame-start point performs it
    * - 16'h0002
      - ``STATUS``
      - RW1C, RO
-     - 0
+     - 32'h0000_2000
      - Sticky, cleared by writing 1: [0] ``EARLY_SOF``, [1] ``LINE_LENGTH``,
        [2] ``SHORT_HBLANK``, [3] ``STRAY_PAIR``, [4] ``IR_OVERRUN``.
        Read only: [8] compensation in effect, [9] aging accumulation in
@@ -441,6 +451,10 @@ Requests that meet
      - Cannot happen: the write is refused while the model runs
    * - The aging update's write against a gain-fetch read of one macro
      - Cannot happen: the update of band b runs when no line reads tile row b
+   * - A pclk reset during an aging update
+     - Each word of the band being updated is left either as it was or
+       updated, in column order; every other word keeps its value. Which
+       words were written depends on the update's schedule, which is free.
    * - An IR model write against a gain-apply read
      - They use different buffers, and the swap waits for the model
 
@@ -448,8 +462,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously at the port and acts through a
-two-flop synchronizer in its domain, so the pclk domain enters and leaves
-reset at the second rising edge of pclk after ``pix_rst_n`` falls or rises.
+two-flop synchronizer in its domain. The pclk flip-flops are cleared at the
+second rising edge of pclk after ``pix_rst_n`` falls, so the receiver sees
+``pix_out_valid`` low at the third edge. They leave reset at the second edge
+after ``pix_rst_n`` rises, so the first pair accepted is the one sampled at
+the third edge.
 The ring domain enters reset at once and leaves it at the second rising edge
 of ``ring_clk`` after ``ring_rst_n`` rises. A domain in reset accepts nothing
 at its ports: pairs and ring bytes sampled then are dropped, and

@@ -443,7 +443,8 @@ that takes it:
    * - Aging-map access
      - pclk
      - The memory request is issued at ``X + 1``, and the read data are held
-       and the acknowledge toggle flips at ``X + 6``
+       and the acknowledge toggle flips at ``X + 6``. A refused aging-map
+       access issues no request and finishes at ``X + 1``.
    * - Acknowledge crossing
      - ring_clk
      - Three synchronizer flops on the acknowledge toggle. The access is
@@ -453,9 +454,10 @@ that takes it:
      - At the edge that loads byte 3 of the packet into the output register,
        14 edges after the launch, the slave fills the read data and status
        of an answered access, FAILED if the ring crossing reset was asserted
-       at any edge since the launch, and PENDING otherwise. A pending access
-       stays outstanding until its acknowledge arrives or a crossing reset
-       clears it.
+       at any edge since the launch (even after the answer), and PENDING
+       otherwise. The access stops being outstanding at this edge, or, if it
+       went PENDING, when its acknowledge arrives or a crossing reset clears
+       it.
 
 The pclk side sets an alive flag one edge after its crossing reset is
 released, and the ring side synchronizes it through three flops. The request
