@@ -35,7 +35,7 @@
     "files": ["model/comp_engine_model.sv", "tb/comp_engine_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 60,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=regs", "+test=resets +seed=1", "+test=reset_sweep",
                  "+test=blanking", "+test=malformed", "+test=aging"]

@@ -2,10 +2,11 @@ comp_engine test plan
 =====================
 
 The testbench ``comp_engine_tb`` drives ``comp_engine`` and the reference
-model ``comp_engine_model`` from the same inputs and compares every output of
-the two, ``pix_out_*`` and ``scan_out`` at both edges of ``pclk`` and
-``ring_out_*`` at both edges of ``ring_clk``. A difference is reported with
-its time, the signal and both values. Beside the comparison, the testbench
+model ``comp_engine_model`` from the same inputs and compares their functional
+outputs, ``pix_out_*`` at both edges of ``pclk`` and ``ring_out_*`` at both
+edges of ``ring_clk``. A difference is reported with its time, the signal and
+both values. ``scan_out`` is not compared, because after scan insertion it
+carries the last flip-flop of a chain. Beside the comparison, the testbench
 checks at the ports what the comp_engine interface states directly, so a
 fault shared by the model and the RTL is still found where the interface
 fixes the answer.
@@ -35,11 +36,12 @@ pairs sampled while the pclk domain is in reset must not appear. While
 
 The ring side checks that every byte leaves exactly 20 cycles after it
 entered, that only bytes 3 to 7 of complete packets for node 6'h21 change,
-and that ``ring_out_data`` is zero while ``ring_out_valid`` is low. The ring
-master sends an 8-byte packet and collects it 20 cycles later, returning the
-read data and status. Long transfers, such as the whole aging map, send one
-packet every 16 cycles, so each launch comes after the response of the one
-before.
+and that ``ring_out_data`` is zero while ``ring_out_valid`` is low. The read
+data of the tile row that a ``pix_rst_n`` cut during its aging update are the
+one exception to the model comparison (see Notes). The ring master sends an
+8-byte packet and collects it 20 cycles later, returning the read data and
+status. Long transfers, such as the whole aging map, send one packet every 16
+cycles, so each launch comes after the response of the one before.
 
 The direct checks:
 
@@ -63,6 +65,10 @@ The direct checks:
      - regs, blanking, malformed, workload
    * - LFSR stepped three times for each updated tile, from the value written
      - workload, aging
+   * - After a ``pix_rst_n`` in an aging update, each word of the row holds its
+       old or its updated value, the updated words come first in column
+       order, and every other word read keeps its value
+     - aging
 
 Running
 -------
@@ -128,7 +134,7 @@ Runs
        gives PENDING and then BUSY, and either a ``pix_rst_n`` discards the
        write or a restart completes it.
      - DR-2, R2-1
-     - 0.4 ms
+     - 0.5 ms
    * - ``+test=reset_sweep``
      - A ``pix_rst_n`` falls at every ``pclk`` cycle from before the launch
        of an aging-map access to after its response, and a ``ring_rst_n`` at
@@ -154,8 +160,8 @@ Runs
      - One band is updated, the map and LFSR are read over the ring, the
        pclk side is reset, both are written back, and another band is
        updated from the restored LFSR. A ``pix_rst_n`` then falls 12 and 40
-       cycles into the update of band 1, and the tile rows around it are
-       read back.
+       cycles into the update of band 1, the tile rows around it are read
+       back, and tile row 1 is written back with its old words.
      - R2-2, R2-5
      - 7.9 ms
 
@@ -170,8 +176,9 @@ Cases named in the runs:
      - A reset of either side during a transfer neither replays nor invents
        an access. The sweep places the reset at every cycle from before the
        launch to after the response. A reset before the launch gives BUSY
-       and no write, one between the launch and the answer gives FAILED, and
-       one after the answer leaves the status of the access.
+       and no write, one between the launch and the response edge gives
+       FAILED even when the answer has arrived, and one after the response
+       edge leaves the status of the access.
    * - R2-2
      - The LFSR is saved and restored with the map. After the restore, the
        LFSR reads the saved value and then steps 102 times for the band that
@@ -185,18 +192,22 @@ Cases named in the runs:
        blanking.
    * - R2-5
      - A pclk reset during an aging-map write damages no other tile. Tile
-       rows other than the one being updated keep their words, the updated
-       tiles of that row form a run from column 0, and no code falls.
+       rows other than the one being updated keep their words, and each word
+       of that row is either old or updated, with the updated ones forming a
+       run from column 0.
 
 Notes
 -----
 
 The IR ladder, the aging curves with slope and the aging update are checked
-against the model only. The window of the R2-1 sweep uses the synchronizer
-depths of the design specification: the access is taken at the fourth
-``pclk`` edge after the launch, a map access is acknowledged six edges later,
-and the acknowledge takes three ``ring_clk`` flops. One ``ring_clk`` cycle
-either side of that answer may report FAILED or the normal status. Which
-tiles of the row under update are written before a pclk reset is not fixed
-by the specification, so the testbench checks R2-5 directly and the map
-read-back against the model.
+against the model only. In the R2-1 sweep the status follows from the time
+of the fall alone, because the ring crossing reset acts at once: BUSY before
+the launch edge, FAILED up to the response edge 14 cycles later, and the
+normal status after it.
+
+Which words of the row under update are written before a ``pix_rst_n``
+depends on the schedule of the update, which the interface leaves free, so
+the model cannot predict them. The testbench leaves the read data of that row
+out of the model comparison and checks each word against its old value and
+the model's updated value. It then writes the old words back over the ring to
+both, so the comparison is exact again for the rest of the run.

@@ -81,9 +81,11 @@ module comp_engine_model #(
   logic [1:0] ring_cross_sync;
 
   // In test mode the reset ports drive the nets directly, and the pclk nets are still sampled at the edge.
+  // The pclk flops clear at the second edge after the port falls, and the first edge out of reset is the
+  // third after it rises, so each pclk net is low while either synchronizer stage holds a low.
   wire both_resets_n = pix_rst_n & ring_rst_n;
-  wire pix_main_n    = test_mode ? pix_rst_n     : pix_main_sync[1];
-  wire pix_cross_n   = test_mode ? both_resets_n : pix_cross_sync[1];
+  wire pix_main_n    = test_mode ? pix_rst_n     : &pix_main_sync;
+  wire pix_cross_n   = test_mode ? both_resets_n : &pix_cross_sync;
   wire ring_main_n   = test_mode ? ring_rst_n    : ring_main_sync[1];
   wire ring_cross_n  = test_mode ? both_resets_n : ring_cross_sync[1];
 
@@ -759,8 +761,9 @@ module comp_engine_model #(
   end
 
   // ring stages 0 to 18, then ring_out
-  localparam int STAGES = 19;
-  localparam int SLOTS  = 4;
+  localparam int STAGES         = 19;
+  localparam int SLOTS          = 4;
+  localparam int RESPONSE_DELAY = 14;
 
   typedef enum logic [2:0] {
     PACKET_FREE, PACKET_BUSY, PACKET_LIVE, PACKET_ANSWERED, PACKET_FAILED
@@ -784,12 +787,13 @@ module comp_engine_model #(
 
   logic [2:0] ack_sync;
   logic [2:0] alive_sync;
+  logic [3:0] response_wait;
 
   // find byte 7 in the input register and byte 0 in stage 7
-  // An access stops being outstanding when its acknowledge arrives, before its response is filled.
+  // An access is outstanding up to its response edge, and after it while the acknowledge is missing.
   wire packet_complete = ring_main_n && stage_valid[0] && stage_index[0] == 4'd7
                       && stage_data[7][7] && stage_data[7][5:0] == NODE_NUMBER;
-  wire outstanding     = request_toggle != ack_sync[2];
+  wire outstanding     = request_toggle != ack_sync[2] || response_wait != 0;
   wire launch          = packet_complete && !outstanding && alive_sync[2];
 
   always @(posedge ring_clk or negedge ring_cross_n) begin
@@ -825,6 +829,7 @@ module comp_engine_model #(
       end
       ring_out_valid <= 1'b0;
       ring_out_data  <= '0;
+      response_wait  <= '0;
       for (int slot = 0; slot < SLOTS; slot++) packet_state[slot] = PACKET_FREE;
       next_slot       = '0;
       response_status = '0;
@@ -832,12 +837,12 @@ module comp_engine_model #(
       response_data   = '0;
     end else begin
       // follow the launched access
-      // The answer is kept per packet once it arrives, so a later crossing reset or launch cannot change it.
+      // A crossing reset up to the response edge fails the access even when its answer is already kept.
       for (int slot = 0; slot < SLOTS; slot++)
-        if (packet_state[slot] == PACKET_LIVE) begin
+        if (packet_state[slot] == PACKET_LIVE || packet_state[slot] == PACKET_ANSWERED) begin
           if (!ring_cross_n) begin
             packet_state[slot] = PACKET_FAILED;
-          end else if (request_toggle == ack_sync[2]) begin
+          end else if (packet_state[slot] == PACKET_LIVE && request_toggle == ack_sync[2]) begin
             packet_state[slot]  = PACKET_ANSWERED;
             packet_status[slot] = pclk_answer_status;
             packet_data[slot]   = pclk_answer_data;
@@ -845,7 +850,7 @@ module comp_engine_model #(
         end
 
       // fill the response at the output register
-      // Only an OK read fills bytes 3 to 6. Every other status leaves them as the master sent them.
+      // An answered read fills bytes 3 to 6, with zeros unless it is OK. Writes and unanswered reads pass.
       out_byte = stage_data[STAGES - 1];
       if (stage_valid[STAGES - 1] && stage_tagged[STAGES - 1]) begin
         out_slot = stage_slot[STAGES - 1];
@@ -858,7 +863,7 @@ module comp_engine_model #(
             PACKET_FAILED: response_status = STATUS_FAILED;
             default: begin
               response_status = packet_status[out_slot];
-              response_fill   = packet_read[out_slot] && packet_status[out_slot] == STATUS_OK;
+              response_fill   = packet_read[out_slot];
             end
           endcase
           packet_state[out_slot] = PACKET_FREE;
@@ -893,6 +898,10 @@ module comp_engine_model #(
                        : (stage_index[0] == 4'd8) ? 4'd8 : stage_index[0] + 4'd1;
       stage_tagged[0] <= 1'b0;
       stage_slot[0]   <= '0;
+
+      // count down to the response edge of the launched access
+      if (launch)                  response_wait <= 4'(RESPONSE_DELAY);
+      else if (response_wait != 0) response_wait <= response_wait - 4'd1;
 
       // launch or record BUSY, and tag bytes 3 to 7
       if (packet_complete) begin

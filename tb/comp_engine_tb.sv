@@ -251,19 +251,6 @@ module comp_engine_tb;
     return k;
   endfunction
 
-  function automatic longint ring_edge_after(longint t);
-    longint m = ring_edge + (t - ring_rise_ps) / RING_PERIOD_PS;
-    while (ring_edge_time(m) <= t) m++;
-    return m;
-  endfunction
-
-  // ring edge at which the answer of a map access launched at `launch` is seen: three request flops,
-  // taken at the fourth pclk edge, acknowledged six edges later, then three acknowledge flops
-  function automatic longint answer_time(longint launch);
-    longint taken = pclk_edge_after(ring_edge_time(launch)) + 3;
-    return ring_edge_time(ring_edge_after(pclk_edge_time(taken + 6)) + 2);
-  endfunction
-
   // wait for the falling edge after which a driven value is sampled at `edge`
   task automatic wait_pclk_slot(longint edge_index);
     if (pclk_edge >= edge_index) fail($sformatf("pixel schedule late: edge %0d already passed (now %0d)", edge_index, pclk_edge));
@@ -340,16 +327,30 @@ module comp_engine_tb;
     if (dut_pix_out_sof !== model_pix_out_sof) mismatch("pix_out_sof", 64'(dut_pix_out_sof), 64'(model_pix_out_sof));
     if (dut_pix_out_eol !== model_pix_out_eol) mismatch("pix_out_eol", 64'(dut_pix_out_eol), 64'(model_pix_out_eol));
     if (dut_pix_out_data !== model_pix_out_data) mismatch("pix_out_data", 64'(dut_pix_out_data), 64'(model_pix_out_data));
-    if (dut_scan_out !== model_scan_out) mismatch("scan_out", 64'(dut_scan_out), 64'(model_scan_out));
   endfunction
 
-  function automatic void compare_ring_ports();
+  function automatic void compare_ring_ports(bit skip_data);
     if (dut_ring_out_valid !== model_ring_out_valid) mismatch("ring_out_valid", 64'(dut_ring_out_valid), 64'(model_ring_out_valid));
-    if (dut_ring_out_data !== model_ring_out_data) mismatch("ring_out_data", 64'(dut_ring_out_data), 64'(model_ring_out_data));
+    if (!skip_data && dut_ring_out_data !== model_ring_out_data)
+      mismatch("ring_out_data", 64'(dut_ring_out_data), 64'(model_ring_out_data));
   endfunction
 
   always @(posedge pclk or negedge pclk) if (compare_on) compare_pix_ports();
-  always @(posedge ring_clk or negedge ring_clk) if (compare_on) compare_ring_ports();
+
+  // Read data that the model cannot predict are left out of the comparison. The output register holds
+  // the byte sampled 19 edges before the last one, and at the rising edge the next byte may already be
+  // on the port, so both are skipped there.
+  bit free_data_h [64];
+  bit out_free = 0;
+  bit next_free = 0;
+
+  always @(posedge ring_clk) if (compare_on) compare_ring_ports(out_free || next_free);
+
+  always @(negedge ring_clk) begin
+    out_free = ring_edge >= 19 && free_data_h[int'((ring_edge - 19) % 64)];
+    next_free = ring_edge >= 18 && free_data_h[int'((ring_edge - 18) % 64)];
+    if (compare_on) compare_ring_ports(out_free);
+  end
 
   // ------------------------------------------------------------------
   // pixel input monitor and expected outputs
@@ -493,11 +494,21 @@ module comp_engine_tb;
   bit         reset_h     [64];
   logic       out_valid_h [64];
   logic [7:0] out_data_h  [64];
+  logic [7:0] model_data_h [64];
   bit         ring_sync1 = 0;
   bit         ring_sync2 = 0;
   bit         ring_reset_seen = 1;
   int         run_index = -1;
   bit         run_engine = 0;
+  bit         run_read = 0;
+  logic [15:0] run_address = '0;
+  int         free_row = -1;
+
+  // reads of the tile row whose update a pclk reset cut short
+  function automatic bit free_address(logic [15:0] address);
+    return free_row >= 0 && address >= 16'h4000 + 16'((free_row % 4) * 16'h200 + 34 * (free_row / 4))
+        && address <= 16'h4000 + 16'((free_row % 4) * 16'h200 + 34 * (free_row / 4) + 33);
+  endfunction
 
   always @(negedge ring_rst_n) begin
     ring_sync1 = 0;
@@ -550,12 +561,19 @@ module comp_engine_tb;
     ring_reset_seen = !ring_rst_n;
     if (accept != 0 && ring_in_valid) begin
       run_index = run_index >= 0 ? run_index + 1 : 0;
-      if (run_index == 0) run_engine = ring_in_data[7] && ring_in_data[5:0] == 6'h21;
+      if (run_index == 0) begin
+        run_engine = ring_in_data[7] && ring_in_data[5:0] == 6'h21;
+        run_read = !ring_in_data[6];
+      end
+      if (run_index == 1) run_address[15:8] = ring_in_data;
+      if (run_index == 2) run_address[7:0] = ring_in_data;
     end else run_index = -1;
     in_index_h[slot] = run_index;
     in_engine_h[slot] = run_engine;
+    free_data_h[slot] = run_engine && run_read && run_index >= 3 && run_index <= 6 && free_address(run_address);
     out_valid_h[slot] = dut_ring_out_valid;
     out_data_h[slot] = dut_ring_out_data;
+    model_data_h[slot] = model_ring_out_data;
     if (ring_check_on) begin
       if (!dut_ring_out_valid && dut_ring_out_data !== 8'h00)
         fail($sformatf("ring_out_data %h without ring_out_valid", dut_ring_out_data));
@@ -678,7 +696,15 @@ module comp_engine_tb;
 
   access_t     burst_q[$];
   logic [31:0] burst_rdata[$];
+  logic [31:0] burst_model_rdata[$];
   logic [7:0]  burst_status[$];
+
+  // read data bytes that the model returned for the packet sampled from `start`
+  function automatic logic [31:0] model_rdata(longint start);
+    logic [31:0] data;
+    for (int i = 0; i < 4; i++) data[31 - 8*i -: 8] = model_data_h[int'((start + RING_DELAY + 3 + i) % 64)];
+    return data;
+  endfunction
 
   function automatic void queue_write(logic [15:0] address, logic [31:0] data, logic [7:0] status = ST_OK);
     access_t a;
@@ -711,6 +737,7 @@ module comp_engine_tb;
     list = burst_q;
     burst_q.delete();
     burst_rdata.delete();
+    burst_model_rdata.delete();
     burst_status.delete();
     fork
       begin
@@ -732,6 +759,7 @@ module comp_engine_tb;
             fail($sformatf("register %h reads %h, expected %h under mask %h", list[i].address, rdata,
                            list[i].data, list[i].mask));
           burst_rdata.push_back(rdata);
+          burst_model_rdata.push_back(model_rdata(starts[i]));
           burst_status.push_back(status);
         end
       end
@@ -1543,7 +1571,6 @@ module comp_engine_tb;
       longint fall_ps;
       longint launch_ps;
       longint response_ps;
-      longint answer_ps;
       bit write = offset % 2 == 0;
       logic [31:0] value = 32'h0200_0000 + 32'(offset + 2);
       logic [7:0] expected;
@@ -1554,7 +1581,6 @@ module comp_engine_tb;
           wait_ring_edge(start + 6);
           launch_ps = ring_edge_time(start + 8);
           response_ps = ring_edge_time(start + 8 + RESPONSE_AT);
-          answer_ps = answer_time(start + 8);
           // fall a whole number of pclk periods from the launch, then move off any clock edge
           fall_ps = launch_ps + offset * pclk_period_ps;
           if (fall_ps > now_ps()) #((fall_ps - now_ps()) / 1000.0);
@@ -1565,14 +1591,11 @@ module comp_engine_tb;
         end
       join
       ring_collect(start, packet(write, word, value), rdata, status);
-      // a reset before the answer fails the access; one ring cycle either side of the answer may go both ways
+      // The ring crossing reset acts at once, so the fall alone decides the status, answer or not.
       if (fall_ps < launch_ps) expected = ST_BUSY;
-      else if (fall_ps < answer_ps - RING_PERIOD_PS) expected = ST_FAILED;
-      else if (fall_ps <= answer_ps + RING_PERIOD_PS) expected = status == ST_OK ? ST_OK : ST_FAILED;
+      else if (fall_ps < response_ps) expected = ST_FAILED;
       else expected = ST_OK;
-      if (answer_ps >= response_ps) fail("map access answered after its response slot");
-      say($sformatf("reset %0d ps after the launch, answer due at %0d ps: %s", fall_ps - launch_ps,
-                    answer_ps - launch_ps, status_name(status)));
+      say($sformatf("reset %0d ps after the launch: %s", fall_ps - launch_ps, status_name(status)));
       check_status($sformatf("%s with a pclk reset %0d ps after the launch", write ? "write" : "read", fall_ps - launch_ps),
                    status, expected);
       if (!write && status == ST_OK && rdata !== current) fail($sformatf("read returned %h, word holds %h", rdata, current));
@@ -2043,6 +2066,7 @@ module comp_engine_tb;
 
     foreach (offsets[i]) begin
       int changed;
+      bit stale;
       say($sformatf("pclk reset %0d cycles into the band 1 update", offsets[i]));
       foreach (prior[j]) prior[j] = map_ref[j];
       aging_setup(AGING_EN);
@@ -2057,26 +2081,42 @@ module comp_engine_tb;
         end
       join
       settle();
+
+      // read tile rows 0 to 3 and the rest of macro 1, with row 1 left out of the comparison
+      free_row = 1;
       for (int tile = 0; tile < 4 * 34; tile++) queue_read(map_address(tile / 34, tile % 34));
       for (int w = 34; w < 510; w++) queue_read(A_MAP + 16'h200 + 16'(w));
       run_burst();
+      free_row = -1;
       for (int tile = 0; tile < 4 * 34; tile++) map_ref[tile] = burst_rdata[tile];
       for (int tile = 2 * 34; tile < 4 * 34; tile++)
         if (map_ref[tile] !== prior[tile]) fail($sformatf("tile %0d changed by the reset: %h, was %h", tile, map_ref[tile], prior[tile]));
       for (int w = 34; w < 510; w++)
         if (burst_rdata[4 * 34 + w - 34] !== prior[34 * (4 * ((w / 34)) + 1) + w % 34])
           fail($sformatf("macro 1 word %0d changed by the reset", w));
+
+      // check row 1: every word old or updated, and no updated word after an old one
+      // The model has updated the whole row, so its read data give the updated words.
       changed = 0;
+      stale = 0;
       for (int t = 0; t < 34; t++) begin
-        bit moved = map_ref[34 + t] !== prior[34 + t];
-        if (moved && changed != t) fail($sformatf("tile row 1: column %0d updated after a column that was not", t));
-        if (moved) begin
+        logic [31:0] old_word = prior[34 + t];
+        logic [31:0] new_word = burst_model_rdata[34 + t];
+        logic [31:0] word = map_ref[34 + t];
+        if (word !== old_word && word !== new_word)
+          fail($sformatf("tile row 1 column %0d reads %h, neither the old %h nor the updated %h", t, word, old_word, new_word));
+        else if (word !== old_word) begin
+          if (stale) fail($sformatf("tile row 1: column %0d updated after a column that was not", t));
           changed++;
-          for (int k = 0; k < 3; k++)
-            if (map_ref[34 + t][10*k +: 10] < prior[34 + t][10*k +: 10]) fail($sformatf("tile row 1 column %0d damaged", t));
-        end
+        end else if (word !== new_word) stale = 1;
       end
       say($sformatf("%0d of 34 tiles of row 1 updated before the reset", changed));
+
+      // restore row 1 so that the model agrees again
+      for (int t = 0; t < 34; t++) queue_write(map_address(1, t), prior[34 + t]);
+      run_burst();
+      for (int t = 0; t < 34; t++) map_ref[34 + t] = prior[34 + t];
+      reg_expect(map_address(1, 33), prior[34 + 33]);
     end
   endtask
 
