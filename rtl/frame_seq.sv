@@ -40,12 +40,15 @@ module frame_seq (
   localparam logic [1:0] STATE_FRAME = 2'd1;
   localparam logic [1:0] STATE_BLANK = 2'd2;
 
-  localparam logic [9:0]  LAST_PAIR    = 10'd539;
-  localparam logic [10:0] LAST_LINE    = 11'd1919;
-  localparam logic [11:0] START_EDGE   = 12'd63;
-  localparam logic [11:0] FSP_EDGE     = 12'd4079;
-  localparam logic [11:0] READY_EDGE   = 12'd4095;
-  localparam logic [5:0]  MIN_HBLANK   = 6'd32;
+  localparam logic [9:0]  LAST_PAIR  = 10'd539;
+  localparam logic [10:0] LAST_LINE  = 11'd1919;
+  localparam logic [5:0]  MIN_HBLANK = 6'd32;
+
+  // The blanking count is k in the cycle that ends with edge E + k + 1,
+  // so each event below is set one count before its edge.
+  localparam logic [11:0] START_EDGE = 12'd63;
+  localparam logic [11:0] FSP_EDGE   = 12'd4079;
+  localparam logic [11:0] READY_EDGE = 12'd4095;
 
   logic [1:0]  state_q;
   logic [9:0]  pair_count_q;
@@ -107,7 +110,7 @@ module frame_seq (
   assign frame_end_good = frame_last & pair_good;
   assign frame_end_bad  = (frame_last & ~pair_good) | (sof & (state_q == STATE_FRAME));
 
-  // frame-start point, cancelled by a pair with pix_in_sof in blanking
+  // raise the frame-start point unless a pix_in_sof pair in blanking cancels it
   assign fsp  = (state_q == STATE_BLANK) & (end_count_q == FSP_EDGE) & ~sof;
   assign flip = last_good_q & live_ir_q;
 

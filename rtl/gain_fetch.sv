@@ -23,9 +23,9 @@ module gain_fetch (
   output logic [2:0][11:0] ir_gain
 );
 
-  localparam logic [10:0] TOP_LINES    = 11'd16;
-  localparam logic [10:0] BOTTOM_LINE  = 11'd1904;
-  localparam logic [9:0]  CLAMP_PAIR   = 10'd536;
+  localparam logic [10:0] TOP_LINES   = 11'd16;
+  localparam logic [10:0] BOTTOM_LINE = 11'd1904;
+  localparam logic [9:0]  CLAMP_PAIR  = 10'd536;
 
   // line being fetched
   logic [10:0] line_q;
@@ -97,7 +97,7 @@ module gain_fetch (
 
   assign prefetch_go = prefetch_start & live_comp;
 
-  // pair schedule of the current line
+  // decode the pair schedule of the current line
   assign line_active    = live_comp & in_valid & (line_index == line_q);
   assign column_fetch   = line_active & (pair_index[3:0] == 4'd0) & ~pair_index[9];
   assign column_convert = line_active & (pair_index[3:0] == 4'd7) & ~pair_index[9];
@@ -106,7 +106,7 @@ module gain_fetch (
   assign zone_fetch     = line_active & (pair_index[4:0] == 5'd16) & ~pair_index[9];
   assign zone_shift     = line_active & (pair_index[4:0] == 5'd31) & ~pair_index[9];
 
-  // tile rows, weight and zone row of the prefetched line
+  // latch the rows, weight and zone row of the prefetched line
   assign line_offset = prefetch_line - TOP_LINES;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -205,15 +205,15 @@ module gain_fetch (
   // convert the codes through the curves and interpolate between the rows
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      top_code[k]    = aging_rd_data[row_top_q[1:0]][10*k +: 10];
-      bottom_code[k] = aging_rd_data[row_bottom_q[1:0]][10*k +: 10];
-      segment[k]     = curve_live[k][code_q[k][9:6]];
+      top_code[k]      = aging_rd_data[row_top_q[1:0]][10*k +: 10];
+      bottom_code[k]   = aging_rd_data[row_bottom_q[1:0]][10*k +: 10];
+      segment[k]       = curve_live[k][code_q[k][9:6]];
       curve_product[k] = {6'd0, slope_q[k]} * {8'd0, offset_q[k]};
-      tile_sum[k]    = {1'b0, base_q[k]} + {3'd0, curve_product[k][13:4]};
-      tile_gain[k]   = tile_sum[k][12] ? 12'hfff : tile_sum[k][11:0];
-      step[k]        = {1'b0, tile_q[k]} - {1'b0, tile_top_q[k]};
-      weighted[k]    = $signed({1'b0, weight_q}) * $signed(step_q[k]);
-      value[k]       = tile_top_q[k] + weighted[k][16:5];
+      tile_sum[k]      = {1'b0, base_q[k]} + {3'd0, curve_product[k][13:4]};
+      tile_gain[k]     = tile_sum[k][12] ? 12'hfff : tile_sum[k][11:0];
+      step[k]          = {1'b0, tile_q[k]} - {1'b0, tile_top_q[k]};
+      weighted[k]      = $signed({1'b0, weight_q}) * $signed(step_q[k]);
+      value[k]         = tile_top_q[k] + weighted[k][16:5];
     end
   end
 

@@ -74,7 +74,7 @@ module mem_ports (
   logic       ir_pending_sel_q;
   logic       ir_data_sel_q;
 
-  // aging map, one-hot selects per macro
+  // select the aging-map clients, one-hot per macro
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       map_rd_hit[m] = map_rd_en & (map_macro == 2'(m));
@@ -93,7 +93,7 @@ module mem_ports (
     end
   end
 
-  // band sums, the accumulator reads first
+  // give the band-sum reads to the accumulator first
   assign band_p0_en    = accum_band_wr_en;
   assign band_p0_addr  = accum_band_wr_addr;
   assign band_p0_wdata = accum_band_wr_data;
@@ -102,7 +102,7 @@ module mem_ports (
   assign band_p1_en   = accum_band_rd_en | update_band_rd_req;
   assign band_p1_addr = accum_band_rd_en ? accum_band_rd_addr : update_band_rd_addr;
 
-  // zone loads
+  // share the zone-load reads
   assign zone_p0_en    = accum_zone_wr_en;
   assign zone_p0_addr  = accum_zone_wr_addr;
   assign zone_p0_wdata = accum_zone_wr_data;
@@ -110,7 +110,7 @@ module mem_ports (
   assign zone_p1_en   = accum_zone_rd_en | ir_zone_rd_en;
   assign zone_p1_addr = accum_zone_rd_en ? accum_zone_rd_addr : ir_zone_rd_addr;
 
-  // IR gains, the model writes the back buffer and the fetch reads the front
+  // write the back IR buffer and read the front one
   assign irgain_a_p0_en    = ir_gain_wr_en & ir_buf_sel;
   assign irgain_a_p0_addr  = ir_gain_wr_addr;
   assign irgain_a_p0_wdata = ir_gain_wr_data;
