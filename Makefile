@@ -1,0 +1,33 @@
+# comp_engine build
+
+SHELL := /bin/bash
+JOBS ?= 8
+SIGNOFF_CONFIG ?= signoff/comp_engine.toml
+
+include flow/flow.mk
+
+.PHONY: lint bench function ci ci-early clean
+
+# Lint the RTL with the kit cells as black boxes
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-MULTITOP --top-module comp_engine \
+		$(design_files) scripts/lint_cells.v
+
+# Testbench on the RTL through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+# Bench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
+
+# Early sign-off on the globally placed database of ci-flow
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/ci_early
+
+# Every check that CI runs, with a pass and fail count
+ci:
+	JOBS=$(JOBS) scripts/ci.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,47 @@
+# comp_engine on sky130hd, OpenROAD-flow-scripts settings
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR = $(PROJECT_ROOT)/flow
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+TECH_DIR ?= $(PROJECT_ROOT)/build/flow/tech
+include $(TECH_DIR)/tech.mk
+
+export PROJECT_ROOT FLOW_DIR TECH_DIR
+export DESIGN_NAME = comp_engine
+export PLATFORM = sky130hd
+
+include $(FLOW_DIR)/synth.mk
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS = $(TECH_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Placement
+# Routability mode would read the layer adjustments; they are set for global routing only.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
+export SCAN_STITCH ?= 0
+export FLOW_STRICT ?= 0
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+export TECH_HOLD_CELLS
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -1,0 +1,123 @@
+# Physical flow targets, included by the top Makefile
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 8
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+DESIGN_JSON ?= $(FLOW_ROOT)/design.json
+SIGNOFF_CONFIG ?= signoff/comp_engine.toml
+
+FLOW_BUILD_ABS = $(abspath $(FLOW_BUILD))
+FLOW_TECH = $(FLOW_BUILD_ABS)/tech
+FLOW_KEYS = $(FLOW_BUILD_ABS)/keys
+FLOW_RESULTS = $(FLOW_BUILD_ABS)/results/sky130hd/comp_engine/base
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
+FLOW_CONFIG = $(FLOW_ROOT)/flow/config.mk
+FLOW_PYTHON = python3
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD_ABS) FLOW_HOME=$(FLOW_HOME) \
+	PROJECT_ROOT=$(FLOW_ROOT) TECH_DIR=$(FLOW_TECH) DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	NUM_CORES=$(NUM_CORES)
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+# RTL files and include folders named in design.json, relative to the project root
+design_files = $(if $(wildcard $(DESIGN_JSON)),$(shell $(FLOW_PYTHON) -c 'import glob, json, os, sys; \
+	d = json.load(open(sys.argv[1])); root = sys.argv[2]; \
+	print(" ".join([os.path.join(root, f) for f in d["files"]] + \
+	[f for i in (d.get("inc") or []) for f in sorted(glob.glob(os.path.join(root, i, "*")))]))' \
+	$(DESIGN_JSON) $(FLOW_ROOT)))
+
+SRAM_VIEWS = $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8, \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(macro).lef \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+KIT_FILES = $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_VIEWS)
+
+FLOW_HOOKS_FLOORPLAN = $(addprefix $(FLOW_ROOT)/flow/,geometry.tcl patterns.tcl floorplan.tcl pins.tcl scan.tcl \
+	macros.tcl tapcell.tcl pdn.tcl routing_layers.tcl)
+FLOW_HOOKS_PLACE = $(addprefix $(FLOW_ROOT)/flow/,global_place.tcl band_registers.tcl stitch.tcl checks.tcl padding.tcl \
+	detail_place_post.tcl)
+SCAN_STITCH ?= 0
+FLOW_SETTINGS = SCAN_STITCH=$(SCAN_STITCH)
+
+.PHONY: synth floorplan place check-floorplan check-place check-floorplan-cases utilization early ci-flow \
+	flow-tech clean-flow FORCE
+
+# Content keys: a stage reruns when its inputs' content changes
+$(FLOW_KEYS)/tech.key: FORCE
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --files $(FLOW_ROOT)/flow/tech/generate.py $(KIT_FILES)
+
+$(FLOW_KEYS)/synth.key: $(FLOW_KEYS)/tech.key FORCE
+	@test -f $(DESIGN_JSON) || { echo "flow: $(DESIGN_JSON) not found"; exit 1; }
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/tech.key \
+		--files $(DESIGN_JSON) $(design_files) $(FLOW_ROOT)/flow/synth.mk
+
+$(FLOW_KEYS)/floorplan.key: $(FLOW_KEYS)/synth.key FORCE
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/synth.key \
+		--files $(FLOW_CONFIG) $(FLOW_ROOT)/constraints/comp_engine.sdc $(FLOW_HOOKS_FLOORPLAN)
+
+$(FLOW_KEYS)/place.key: $(FLOW_KEYS)/floorplan.key FORCE
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/floorplan.key \
+		--files $(FLOW_CONFIG) $(FLOW_HOOKS_PLACE) --text "$(FLOW_SETTINGS)"
+
+# Technology files from the installed kit
+$(FLOW_TECH)/tech.mk: $(FLOW_KEYS)/tech.key
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/tech/generate.py --platform-dir $(FLOW_PLATFORM) \
+		--pdk-root $(PDK_ROOT) --out $(FLOW_TECH)
+
+flow-tech: $(FLOW_TECH)/tech.mk
+
+# Stages, each saving its databases in the results folder
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_KEYS)/synth.key | $(FLOW_TECH)/tech.mk
+	$(ORFS) clean_synth clean_floorplan clean_place
+	$(ORFS) synth
+
+# The constraints are read again from the netlist on, so that an SDC edit needs no new synthesis.
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_KEYS)/floorplan.key | $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) clean_floorplan clean_place
+	cp $(FLOW_ROOT)/constraints/comp_engine.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_KEYS)/place.key | $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) clean_place
+	$(ORFS) do-place
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# Project rule checks
+utilization: floorplan
+	ODB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD) $(FLOW_ROOT)/scripts/utilization.tcl
+
+check-floorplan: floorplan
+	ODB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_DIR=$(FLOW_ROOT)/flow TECH_DIR=$(FLOW_TECH) \
+		$(OPENROAD) $(FLOW_ROOT)/scripts/floorplan_check.tcl
+
+check-place: place
+	ODB=$(FLOW_RESULTS)/3_place.odb FLOW_DIR=$(FLOW_ROOT)/flow TECH_DIR=$(FLOW_TECH) \
+		$(OPENROAD) $(FLOW_ROOT)/scripts/floorplan_check.tcl
+
+# Floorplan check against broken copies of the floorplan
+check-floorplan-cases: floorplan
+	ODB=$(FLOW_RESULTS)/2_floorplan.odb TECH_DIR=$(FLOW_TECH) WORK=$(FLOW_BUILD_ABS)/tests \
+		$(FLOW_ROOT)/tests/floorplan_check_cases.sh
+
+# Constraints and taps of the placed block, against the specification's limits
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+
+# Synthesis to global placement, failing on the flow's own checks
+ci-flow: floorplan
+	rm -f $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) FLOW_STRICT=1 SCAN_STITCH=$(SCAN_STITCH) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+clean-flow:
+	rm -rf $(FLOW_BUILD_ABS)
+
+FORCE:

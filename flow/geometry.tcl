@@ -1,0 +1,238 @@
+# Floorplan geometry
+
+namespace eval floorplan {
+  variable target_utilization 0.45
+  variable aspect_ratio 1.5
+  variable die_margin 10.0
+  variable halo 2.0
+  variable data_channel 60.0
+  variable side_channel 25.0
+  variable band_depth 15.0
+  variable min_edge_region 30.0
+  variable min_west_strip 150.0
+  variable tap_distance 14.0
+
+  # Top edges on 6.9k + 0.8 routed cleanly on sky130hd; 2.5 and 3.6 above a grid line overflowed.
+  variable top_edge_grid 6.9
+  variable top_edge_offset 0.8
+
+  # Row from the south (1) to the north (5), column, instance and orientation.
+  # Rows 1 to 3 face port 1 north, toward the pixel datapath. Row 4 is mirrored so that its
+  # read port 1 faces row 3 and its port 0 faces the update channel shared with row 5.
+  variable macros {
+    {1 west u_irgain_a sky130_sram_2kbyte_1rw1r_32x512_8 R0}
+    {1 east u_irgain_b sky130_sram_2kbyte_1rw1r_32x512_8 R0}
+    {2 west u_zone     sky130_sram_2kbyte_1rw1r_32x512_8 R0}
+    {2 east u_band_hi  sky130_sram_1kbyte_1rw1r_32x256_8 R0}
+    {3 east u_band_lo  sky130_sram_1kbyte_1rw1r_32x256_8 R0}
+    {4 west u_aging0   sky130_sram_2kbyte_1rw1r_32x512_8 MX}
+    {4 east u_aging1   sky130_sram_2kbyte_1rw1r_32x512_8 MX}
+    {5 west u_aging2   sky130_sram_2kbyte_1rw1r_32x512_8 R0}
+    {5 east u_aging3   sky130_sram_2kbyte_1rw1r_32x512_8 R0}
+  }
+
+  # Macro sizes (um) from the kit's LEF
+  variable sizes {
+    sky130_sram_2kbyte_1rw1r_32x512_8 {683.1 416.54}
+    sky130_sram_1kbyte_1rw1r_32x256_8 {479.78 397.5}
+  }
+
+  variable site_width 0.46
+  variable row_height 2.72
+}
+
+proc floorplan::snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc floorplan::size_of {master} {
+  variable sizes
+  return [dict get $sizes $master]
+}
+
+# Row heights of the east column stack, which sets the core height
+proc floorplan::row_heights {} {
+  variable macros
+  set heights {}
+  foreach macro $macros {
+    lassign $macro row column name master
+    if {$column ne "east"} continue
+    dict set heights $row [lindex [size_of $master] 1]
+  }
+  return $heights
+}
+
+proc floorplan::stack_height {} {
+  variable data_channel
+  set total 0.0
+  dict for {row height} [row_heights] { set total [expr {$total + $height}] }
+  return [expr {$total + ([dict size [row_heights]] - 1) * $data_channel}]
+}
+
+# Smallest core that holds the macro arrangement
+proc floorplan::min_core {} {
+  variable aspect_ratio
+  variable min_edge_region
+  variable min_west_strip
+  variable side_channel
+  set height [expr {[stack_height] + 2 * $min_edge_region}]
+  set width [expr {$min_west_strip + 2 * 683.1 + $side_channel}]
+  set width [expr {max($width, $height / $aspect_ratio)}]
+  return [list $width [expr {$width * $aspect_ratio}]]
+}
+
+# Area that the floorplan keeps from standard cells: macros, halos and channel middles
+proc floorplan::blocked_area {core_width core_height} {
+  variable halo
+  set plan [plan [list 0 0 $core_width $core_height]]
+  set area 0.0
+  foreach macro [dict get $plan macros] {
+    lassign [dict get $macro box] x1 y1 x2 y2
+    set area [expr {$area + ($x2 - $x1 + 2 * $halo) * ($y2 - $y1 + 2 * $halo)}]
+  }
+  foreach box [dict get $plan routing_only] {
+    lassign $box x1 y1 x2 y2
+    set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
+  return $area
+}
+
+# Core size for a standard-cell area, at the target utilization with taps included
+proc floorplan::core_size {cell_area} {
+  variable target_utilization
+  variable aspect_ratio
+  variable site_width
+  variable row_height
+  variable tap_distance
+
+  # Taps take one site in every 2 x distance of each row (checkerboard).
+  set tap_share [expr {$site_width / (2.0 * $tap_distance)}]
+  set open_needed [expr {$cell_area / ($target_utilization - $tap_share)}]
+
+  lassign [min_core] width height
+  set clamped 1
+  for {set step 0} {$step < 60} {incr step} {
+    set open [expr {$width * $height - [blocked_area $width $height]}]
+    if {$open >= $open_needed} break
+    set clamped 0
+    set width [expr {$width * sqrt(1.0 + ($open_needed - $open) / ($width * $height))}]
+    set height [expr {$width * $aspect_ratio}]
+  }
+  set width [snap_up $width $site_width]
+  set height [snap_up $height $row_height]
+  return [list $width $height $clamped]
+}
+
+# Macro boxes, routing-only channel middles and the pin bands, for a core box
+proc floorplan::plan {core} {
+  variable macros
+  variable data_channel
+  variable side_channel
+  variable halo
+  variable band_depth
+  variable top_edge_grid
+  variable top_edge_offset
+  lassign $core core_x1 core_y1 core_x2 core_y2
+
+  # Stack the east column from the south, centred in the core height
+  set heights [row_heights]
+  set edge [expr {(($core_y2 - $core_y1) - [stack_height]) / 2.0}]
+  set bottom [expr {$core_y1 + $edge}]
+  set row_bottom {}
+  dict for {row height} $heights {
+    dict set row_bottom $row $bottom
+    set bottom [expr {$bottom + $height + $data_channel}]
+  }
+
+  set east_x2 $core_x2
+  set west_x2 [expr {$core_x2 - 683.1 - $side_channel}]
+  set placed {}
+  foreach macro $macros {
+    lassign $macro row column name master orient
+    lassign [size_of $master] width height
+    set x2 [expr {$column eq "east" ? $east_x2 : $west_x2}]
+    set x1 [expr {$x2 - $width}]
+
+    # Snap the top edge onto the routing grid offset
+    set top [expr {[dict get $row_bottom $row] + $height}]
+    set top [expr {round(($top - $top_edge_offset) / $top_edge_grid) * $top_edge_grid + $top_edge_offset}]
+    set y1 [expr {$top - $height}]
+    lappend placed [dict create row $row column $column name $name master $master orient $orient \
+      box [list $x1 $y1 $x2 $top]]
+  }
+
+  # Routing-only middles of data channels, where two data edges face each other
+  set routing_only {}
+  foreach lower $placed {
+    foreach upper $placed {
+      if {[dict get $lower column] ne [dict get $upper column]} continue
+      if {[dict get $upper row] != [dict get $lower row] + 1} continue
+      lassign [dict get $lower box] lx1 ly1 lx2 ly2
+      lassign [dict get $upper box] ux1 uy1 ux2 uy2
+      set x1 [expr {max($lx1, $ux1)}]
+      set x2 [expr {min($lx2, $ux2)}]
+      set y1 [expr {$ly2 + $halo + $band_depth}]
+      set y2 [expr {$uy1 - $halo - $band_depth}]
+      if {$x2 > $x1 && $y2 > $y1} { lappend routing_only [list $x1 $y1 $x2 $y2] }
+    }
+  }
+
+  # Side channels between the columns, and their crossings with data channels
+  set side {}
+  foreach west $placed {
+    foreach east $placed {
+      if {[dict get $west column] ne "west" || [dict get $east column] ne "east"} continue
+      if {[dict get $west row] != [dict get $east row]} continue
+      lassign [dict get $west box] wx1 wy1 wx2 wy2
+      lassign [dict get $east box] ex1 ey1 ex2 ey2
+      if {$ex1 - $wx2 > $side_channel + 1.0} continue
+      set y1 [expr {max($wy1, $ey1)}]
+      set y2 [expr {min($wy2, $ey2)}]
+      lappend routing_only [list [expr {$wx2 + $halo}] $y1 [expr {$ex1 - $halo}] $y2]
+      dict set side [dict get $west row] [list [expr {$wx2 + $halo}] [expr {$ex1 - $halo}] $y1 $y2]
+    }
+  }
+  dict for {row span} $side {
+    if {![dict exists $side [expr {$row + 1}]]} continue
+    lassign $span x1 x2 - y1
+    set y2 [lindex [dict get $side [expr {$row + 1}]] 2]
+    lappend routing_only [list $x1 $y1 $x2 $y2]
+  }
+
+  # Pixel pins beside row 3, ring and scan pins in the south-west corner
+  foreach macro $placed {
+    if {[dict get $macro row] == 3} { lassign [dict get $macro box] - pixel_y1 - pixel_y2 }
+  }
+  # Shrink each routing-only box onto whole rows and sites, so that legalization and the
+  # rule check see the same boundary
+  variable row_height
+  variable site_width
+  set snapped {}
+  foreach box $routing_only {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {$core_x1 + ceil(($x1 - $core_x1) / $site_width - 1e-6) * $site_width}]
+    set x2 [expr {$core_x1 + floor(($x2 - $core_x1) / $site_width + 1e-6) * $site_width}]
+    set y1 [expr {$core_y1 + ceil(($y1 - $core_y1) / $row_height - 1e-6) * $row_height}]
+    set y2 [expr {$core_y1 + floor(($y2 - $core_y1) / $row_height + 1e-6) * $row_height}]
+    if {$x2 > $x1 && $y2 > $y1} { lappend snapped [list $x1 $y1 $x2 $y2] }
+  }
+  set routing_only $snapped
+
+  return [dict create macros $placed routing_only $routing_only \
+    pixel_band [list $pixel_y1 $pixel_y2] \
+    corner_band [list [expr {$core_x1 + 10.0}] [expr {$west_x2 - 683.1 - 10.0}]]]
+}
+
+# Find a macro by master name and a pattern on its instance name
+proc floorplan::find_macro {block name master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set path [$inst getName]
+    if {[regexp "(^|\[./\])${name}(\[./\].*)?\[./\]u_macro\$" $path]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: expected one $master instance for $name, found [llength $found]"
+  }
+  return [lindex $found 0]
+}

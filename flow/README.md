@@ -1,0 +1,108 @@
+# comp_engine physical flow
+
+comp_engine is built flat on sky130hd with OpenROAD-flow-scripts (ORFS). Nine SRAMs stand in two columns against the east edge of a 3:2 core, and the standard cells fill a strip along the west edge, the empty slot of row 3 and bands along every SRAM data edge. This guide covers the flow from synthesis to a placed database and the project's own checks.
+
+## Running the flow
+
+The top Makefile includes `flow/flow.mk`. Each target builds what it needs first.
+
+| Target | Result |
+| --- | --- |
+| `make synth` | flat netlist, `1_synth.odb` |
+| `make floorplan` | core, pins, SRAMs, blockages, taps, scan flops and power grid, `2_floorplan.odb` |
+| `make place` | global placement, repair and detailed placement, `3_place.odb` |
+| `make check-floorplan` | floorplan and scan rule check on `2_floorplan.odb` |
+| `make check-place` | the same check on `3_place.odb`, with the read-register rule |
+| `make check-floorplan-cases` | the rule check run against deliberately broken floorplans |
+| `make utilization` | utilization of `2_floorplan.odb` |
+| `make early` | `signoff run signoff/comp_engine.toml --early` on `3_place.odb` |
+| `make ci-flow` | synthesis to global placement, stopping on the flow's checks |
+
+Results go to `build/flow/results/sky130hd/comp_engine/base`, one database for each step (`2_1_floorplan.odb` to `3_5_place_dp.odb`). You can set `FLOW_BUILD` for another build folder, `DESIGN_JSON` for another design file and `NUM_CORES` for the thread count (8 by default). `SCAN_STITCH=1` stitches the scan chains after global placement.
+
+A stage reruns only when the content of its inputs changes. `flow/stamp.py` keeps a key for each stage in `build/flow/keys`, made from the stage's files, its settings and the key of the stage before it. Synthesis depends on `design.json`, the RTL it lists and `flow/synth.mk`. The floorplan depends on `flow/config.mk`, the SDC and the floorplan hooks. An SDC edit therefore reruns the floorplan and placement, but not Yosys.
+
+## Technology files
+
+`flow/tech/generate.py` reads the installed kit and writes the following into `build/flow/tech` when the flow starts:
+
+| File | Contents |
+| --- | --- |
+| `tech.mk` | don't-use additions, clock-tree buffers, hold cells, tap and fill cells, SRAM views |
+| `tech.tcl` | routing layers with direction and pitch, scan twins of every flop, the same cell lists |
+| `dont_use.txt` | each don't-use addition with its reason |
+| `make_tracks.tcl` | routing tracks from the technology LEF |
+| `sram/*.lef` | SRAM LEF with `ANTENNAGATEAREA 0.06` on each input pin |
+| `sram/*.lib` | SRAM Liberty without the 0.04 ns max_transition on address and mask pins |
+
+The don't-use list only adds to the platform's list. The delay cells are don't-use until the clock tree is built, and `flow/post_cts.tcl` releases them for hold repair.
+
+## Floorplan
+
+The macro arrangement and its channels are set in `flow/geometry.tcl`. Every SRAM carries port 0 data on its south edge and port 1 data on its north edge, with controls on the west and east edges, so each needs a channel on both data edges.
+
+| Row | West column | East column | Orientation |
+| --- | --- | --- | --- |
+| 5 | `u_aging2` | `u_aging3` | R0 |
+| 4 | `u_aging0` | `u_aging1` | MX |
+| 3 | logic | `u_band_lo` | R0 |
+| 2 | `u_zone` | `u_band_hi` | R0 |
+| 1 | `u_irgain_a` | `u_irgain_b` | R0 |
+
+Rows 1 to 3 face port 1 north, toward the pixel datapath in row 3. Row 4 is mirrored so that its read port faces row 3 and its port 0 faces the update channel that it shares with row 5. No SRAM is turned by 90 degrees, because its met4 ring must cross the met5 straps.
+
+The sizes follow from the macros and the channels:
+
+| Quantity | Value |
+| --- | --- |
+| data channel between facing data edges | 60 um, snapped so that each top edge lies 0.8 um above a multiple of 6.9 um |
+| side channel between the columns | 25 um |
+| halo around each SRAM | 2 um |
+| standard-cell band along each data edge | 15 um |
+| routing-only middle of a data channel | 60 - 2 x (2 + 15) = 26 um |
+| east column stack | 3 x 416.54 + 2 x 397.5 + 4 x 60 = 2284.6 um |
+| north and south edge regions | at least 30 um each |
+| west strip | at least 150 um |
+| smallest core | 1563.1 x 2344.6 um (height 2284.6 + 2 x 30, width = height / 1.5) |
+
+The routing-only middles and the side channels are soft placement blockages on whole rows, so that the placer leaves them free and repair buffers can still go there. Global placement still leaves a few cells in them, so `flow/detail_place_post.tcl` legalizes once more with a hard blockage over each soft one and then removes the hard ones. The SRAMs stand flush with the east edge of the core, because rows narrower than 14 um get no taps.
+
+After global placement, `flow/band_registers.tcl` moves each wrapper register (read data and macro inputs) next to the SRAM pin that it reads or drives, just outside the halo, and detailed placement legalizes it into the band. An SRAM output drives only about 27.6 fF, about 120 um of met3. Region constraints for the bands made global placement diverge (GPL-0307), so they are not used.
+
+Utilization is the standard-cell area, taps included, over the core area open to standard cells. The open area is the rows left after cutting around each SRAM and its halo, less the routing-only blockages. `flow/floorplan.tcl` sums the synthesized cell area with every flop at its scan twin's size, and grows the core from the smallest one until the utilization reaches 45%. Taps take about 1.7% of the rows. When the cells need less than the smallest core offers, the arrangement sets the core and the flow prints a warning. The smallest core opens about 1.13 mm2, so the core grows only above about 0.49 mm2 of cells.
+
+The pixel pins stand on the west edge beside row 3 on met3, lane by lane, with each lane's ten input bits next to its ten output bits. The ring and scan pins stand on met2 along the south edge of the west strip.
+
+The power grid has met1 rails, met4 straps every 27.14 um and met5 straps 3.2 um wide on a 180 um pitch for each net, with VDD and VSS 90 um apart. The met5 straps are the block's power pins and cross the SRAM rings (`vccd1`, `vssd1`) on met4. Signals route on met1 to met4.
+
+## Scan
+
+`flow/scan.tcl` replaces every flop with its scan twin under the same name after the floorplan, with its scan enable on `scan_en`. The scan data inputs stay open until the chains are stitched. The swap removes the old flop pins, so the script drops the exceptions that name register pins first and reads the SDC again afterwards. It stops if any exception has lost all of its objects, because such an exception would cover every path.
+
+`flow/stitch.tcl` stitches eight chains by location after global placement when `SCAN_STITCH=1`: chains 0 to 6 on pclk and chain 7 on ring_clk. It never ends a chain on a synchronizer's first stage.
+
+## Names the RTL must match
+
+Flat synthesis joins the hierarchy with `.` and keeps the register name (`u_aging0.rdata_q[3]$_DFF_P_`). The patterns are in `flow/patterns.tcl`, and the SDC repeats the synchronizer pattern.
+
+| Variable | Pattern | Used by |
+| --- | --- | --- |
+| `sync_first_stage_pattern` | `*u_sync_*.stage_q[0]*` | SDC crossing bounds, stitching, rule check |
+| `reset_sync_first_stage_pattern` | `*u_rst_*.stage_q[0]*` | stitching, rule check |
+| `clock_gate_pattern` | `*u_cg_*.u_cell` | clock gates (module `clock_gate`) |
+| `sram_read_register_pattern` | `*.rdata_q[*` | read-register distance rule |
+| `sram_input_register_patterns` | `addr0_q`, `din0_q`, `we0_q`, `en0_q`, `addr1_q`, `en1_q` | wrapper input registers |
+
+Each SRAM is found by its master and a pattern on its instance name, such as `u_aging0` followed by `u_macro` with `.` or `/` between the levels.
+
+## Constraints
+
+`constraints/comp_engine.sdc` serves both modes. signoff names the mode in `SIGNOFF_MODE`, and the flow reads the file in func mode. When signoff reads it, `scan_en` and `test_mode` are held by case analysis (0 in func, 1 in shift). The flow leaves them free, so that shift paths also get hold repair.
+
+Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record a name that matches nothing in `::sdc_unmatched`. The flow's checks after global placement read the SDC again and fail on any such name.
+
+## Flow checks
+
+`flow/checks.tcl` runs after global placement and reports four rules: every query in the SDC matches the netlist, every endpoint is constrained, every SRAM is fixed inside the core with a legal orientation and no overlap, and every supply pin is on VDD or VSS with a connected grid. With `FLOW_STRICT=1`, as `make ci-flow` sets it, a failed rule stops the flow.
+
+`scripts/floorplan_check.tcl` prints PASS or FAIL for each floorplan and scan rule and exits non-zero on any failure or when it can't run. `tests/floorplan_check_cases.sh` breaks a copy of the floorplan for each case under `tests/cases/floorplan_*` (an SRAM turned by 90 degrees, a pixel pin on the east edge) and expects the check to fail on the named rule.
