@@ -123,11 +123,28 @@ if {!$signoff_read} {
 
 # Clock domain crossings
 set sync_first_stages [sdc_flop_pins $sync_first_stage_pattern D]
-# pclk and ring_clk meet only at two-flop synchronizers: bound each first stage to one pclk
-# period of data delay, without clock latency.
+# pclk and ring_clk meet at the three-flop synchronizers of the ring toggles and at the held
+# request and answer below. Bound each synchronizer first stage to one pclk period of data
+# delay, without clock latency.
 set_max_delay 13.333 -ignore_clock_latency -to $sync_first_stages
 # A synchronizer first stage captures asynchronously, so it has no hold check
 set_false_path -hold -to $sync_first_stages
+
+# Held request and answer of the ring crossing
+set held_request [concat [sdc_flop_pins {u_ring.req_write_q*} CLK] [sdc_flop_pins {u_ring.req_addr_q*} CLK] \
+  [sdc_flop_pins {u_ring.req_wdata_q*} CLK]]
+set request_capture [concat [sdc_flop_pins {u_ring.write_q*} D] [sdc_flop_pins {u_ring.addr_q*} D] \
+  [sdc_flop_pins {u_ring.wdata_q*} D]]
+set held_answer [concat [sdc_flop_pins {u_ring.rdata_hold_q*} CLK] [sdc_flop_pins {u_ring.status_hold_q*} CLK]]
+set answer_capture [sdc_flop_pins {u_ring.data_q*} D]
+# The held request is stable for three pclk edges before the synchronized toggle loads it, and
+# the held answer for three ring_clk edges before the response reads it, so one pclk period of
+# data delay without clock latency bounds both.
+set_max_delay 13.333 -ignore_clock_latency -from $held_request -to $request_capture
+set_max_delay 13.333 -ignore_clock_latency -from $held_answer -to $answer_capture
+# Both are loaded only after their toggle has been synchronized, so they have no hold check
+set_false_path -hold -from $held_request -to $request_capture
+set_false_path -hold -from $held_answer -to $answer_capture
 
 # Asynchronous resets
 set reset_ports [sdc_ports {pix_rst_n ring_rst_n}]

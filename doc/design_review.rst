@@ -26,7 +26,7 @@ First review
        nine memories.
      - Each gain is stored as a 10-bit amount above unity and widened to
        ``2048 + 2a`` at the read.
-     - @DR1@
+     - ``test=workload``: zones with the IR gain clamped at 1,023 next to zones at 0, checked against the model.
    * - DR-2
      - High
      - After an odd number of ring accesses a pclk reset alone cleared the
@@ -37,7 +37,7 @@ First review
        side launches only while the pclk side reports that it is out of
        reset, an unanswered access is PENDING and later ones BUSY, and the
        minimum reset lengths cover both clocks.
-     - @DR2@
+     - ``test=resets +seed=1`` (odd access count then a pclk reset alone; pclk stopped between launch and take) and ``test=reset_sweep`` (a reset at every cycle of a transfer).
    * - DR-3
      - Medium
      - Coefficient and curve writes in vertical blanking met the IR model's
@@ -46,7 +46,7 @@ First review
      - Gamma tables and aging curves are written to shadow copies and
        committed at the frame-start point. Coefficient writes are refused
        while the IR model runs.
-     - @DR3@
+     - ``test=regs`` (commit mid-frame takes effect at the next frame) and ``test=workload`` (coefficient writes refused while the IR model runs).
    * - DR-4
      - Medium
      - A buffer swap at the start-of-frame pair left pairs 0 to 31 on gains
@@ -55,20 +55,20 @@ First review
        inside the minimum vertical blanking. A pair that arrives before its
        gains are ready passes unchanged and is flagged, and its frame makes
        no updates.
-     - @DR4@
+     - ``test=blanking`` (minimum blanking, one cycle short, early, late and missing sof) and ``test=malformed``.
    * - DR-5
      - Medium
      - IR on, off for 400 frames, then on again applied gains from an
        unrelated image for a frame.
      - IR gains are unity in a frame with the IR model off and in a frame
        that follows a frame in which the model did not run.
-     - @DR5@
+     - ``test=workload``: IR off for a frame with a new image, then on again, with unity gains in the frame after.
    * - DR-6
      - Medium
      - A whole 12 x 12 multiply with its adder takes about 10.25 ns at the
        slow corner against about 10.9 ns available in a stage.
      - Each multiplier is split over two stages as two partial products.
-     - @DR6@
+     - Placed timing at ss with scan, gates, derate and uncertainty, with the worst path of each pipeline stage, in the placement record of runs/.
    * - DR-7
      - Medium
      - With fully blocked channels the nearest cells were 170 to 1,260 um from
@@ -76,7 +76,7 @@ First review
      - A 15 um band of standard-cell rows along every macro data edge holds
        the wrapper registers, and only the middle of each channel is kept for
        routing by a soft blockage.
-     - @DR7@
+     - The floorplan and scan rule check on the placed database: each SRAM read register within 100 um of its pin. The routed capacitance check comes with the first routed pass.
    * - DR-8
      - Medium
      - Synthesis settings move the cell count by up to half, while
@@ -84,7 +84,7 @@ First review
      - Cells are counted at the first synthesis with the closing settings,
        ``GAMMA_SEGMENTS`` is set to come nearest 37,000, and the planned size
        is corrected from that run if it stays far off.
-     - @DR8@
+     - The synthesis count record in runs/: first synthesis and the ``GAMMA_SEGMENTS`` sweep.
 
 Second review
 -------------
@@ -111,7 +111,7 @@ Second review
        clears it, the ring side launches only after the pclk side reports
        that it is out of reset, and an interrupted access is reported
        FAILED.
-     - @R21@
+     - ``test=reset_sweep`` and ``test=resets +seed=1``: no access replayed or invented, FAILED for every reset between launch and response.
    * - R2-2
      - Medium
      - A fixed LFSR start value repeats the same rounding draws in every
@@ -119,7 +119,7 @@ Second review
        times too often.
      - The LFSR state is a ring register, saved and restored with the aging
        map while aging is disabled. A write of zero is refused.
-     - @R22@
+     - ``test=aging``: LFSR saved with the map, restored after a reset, continuing from its saved state; a zero write refused.
    * - R2-3
      - High
      - Registers at edges 0 to 6 give seven cycles between the sampling edges
@@ -127,14 +127,14 @@ Second review
      - Six register ranks: the rounding constant is added in the partial
        products of stage 4, and the final addition, clamp and bypass share
        stage 5. Latency is defined between the sampling edges.
-     - @R23@
+     - Every run: each pair checked at the sixth sampling edge; ``FIGURE latency_cycles`` 6 from ``test=workload``.
    * - R2-4
      - Medium
      - A commit taken at the first pair of a frame comes after line 0's gains
        were fetched with the old aging curve, so line 0 mixed two curves.
      - The commit is taken at the frame-start point, before the line-0
        prefetch. A commit requested later waits for the next frame.
-     - @R24@
+     - ``test=regs``: a commit requested before the frame-start point applies to line 0 of the next frame.
    * - R2-5
      - High
      - A pclk reset asserted asynchronously just before an edge could clear
@@ -143,7 +143,7 @@ Second review
      - The pclk domain is reset synchronously, both ways, so a write in
        progress completes and the address, data and enable flops clear at one
        timed edge. The minimum reset length includes the synchronizer.
-     - @R25@
+     - ``test=aging``: a pclk reset during an aging update leaves every other tile's word unchanged.
    * - R2-6
      - Medium
      - The output budget counted from the mean clock arrival left out the
@@ -152,4 +152,4 @@ Second review
      - An insertion-delay limit of 2 ns at the slow corner joins the 300 ps
        skew rule for the clock tree, checked by the project's own clock script
        once the tree is built.
-     - @R26@
+     - Not built yet: the limit is in the specification (Budgets), and the clock script that checks it comes with the clock tree.
