@@ -416,8 +416,9 @@ Guarded registers refuse writes at these times:
      - Refused while
    * - ``AGING_SCALE``, ``LFSR``, ``AGING_MAP``
      - ``COMP_EN`` or ``AGING_EN`` is set, or either is in effect. Reads of
-       ``AGING_MAP`` are refused then too, because the gain fetch and the
-       aging update own the macros.
+       ``AGING_MAP`` and ``LFSR`` are refused then too, because the gain
+       fetch and the aging update own the macros and step the LFSR word by
+       word.
    * - ``ROW_COEF``, ``BUS_COEF``, ``COLOR_COEF``
      - The IR model runs: from the end of a good frame with the IR model in
        effect until 4,080 cycles later

@@ -1,7 +1,7 @@
 // comp_engine top level
 
 module comp_engine #(
-  parameter int GAMMA_SEGMENTS = 16
+  parameter int GAMMA_SEGMENTS = 8
 ) (
   input  logic        pclk,
   input  logic        pix_rst_n,
