@@ -368,6 +368,8 @@ domain (see Register ring slave).
      - The ``CTRL`` bits and the enables in effect after edge ``X``
    * - A register write lands
      - ``X + 1``; a frame-start point at the same edge takes the old value
+   * - A register read takes its value
+     - The value before ``X + 1``, answered at ``X + 2``
    * - Short horizontal blanking
      - The first pair of a line sampled less than 32 edges after the last
        pair of the line before
@@ -438,13 +440,16 @@ that takes it:
        registers at ``X``.
    * - Register access
      - pclk
-     - The register is written, or its value held for the read, at ``X + 1``,
-       and the acknowledge toggle flips at ``X + 1``
+     - The register is written, or its value taken for the read, at
+       ``X + 1``. The read value is merged and the acknowledge toggle flips
+       at ``X + 2``, because the read multiplexer over every table does not
+       fit one cycle at the slow corner.
    * - Aging-map access
      - pclk
      - The memory request is issued at ``X + 1``, and the read data are held
        and the acknowledge toggle flips at ``X + 6``. A refused aging-map
-       access issues no request and finishes at ``X + 1``.
+       access issues no request and finishes at ``X + 2`` like a register
+       access.
    * - Acknowledge crossing
      - ring_clk
      - Three synchronizer flops on the acknowledge toggle. The access is

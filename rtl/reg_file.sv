@@ -118,6 +118,17 @@ module reg_file #(
 
   // read back
   logic [31:0] read_value;
+  logic [31:0] small_read;
+  logic [7:0]  access_status;
+  logic        register_done_q;
+  logic [7:0]  status_q;
+  logic [4:0]  read_select_q;
+  logic [31:0] small_read_q;
+  logic [18:0] gamma_read_q;
+  logic [19:0] curve_read_q;
+  logic [11:0] row_read_q;
+  logic [11:0] bus_read_q;
+  logic [11:0] color_read_q;
   logic [18:0] gamma_read;
   logic [19:0] curve_read;
   logic [11:0] row_read;
@@ -155,7 +166,8 @@ module reg_file #(
   assign aging_guard = comp_en_q | aging_en_q | live_comp | live_aging;
 
   assign refused = (acc_write & (sel_id | sel_count))
-                 | (acc_write & (sel_scale | sel_lfsr) & aging_guard)
+                 | (acc_write & sel_scale & aging_guard)
+                 | (sel_lfsr & aging_guard)
                  | (acc_write & sel_lfsr & (acc_wdata == 32'd0))
                  | (acc_write & (sel_row | sel_bus | sel_color) & ir_busy)
                  | (sel_map & aging_guard);
@@ -195,20 +207,46 @@ module reg_file #(
   assign map_addr = acc_addr[8:0];
   assign map_wdata = {2'b00, acc_wdata[29:0]};
 
-  // finish the access
-  assign acc_done = (acc_start & ~map_go) | map_done;
-
+  // grade the access
   always_comb begin
-    if (map_done) begin
-      acc_status = STATUS_OK;
-    end else if (!hit) begin
-      acc_status = STATUS_NO_REG;
+    if (!hit) begin
+      access_status = STATUS_NO_REG;
     end else if (refused) begin
-      acc_status = STATUS_REFUSED;
+      access_status = STATUS_REFUSED;
     end else begin
-      acc_status = STATUS_OK;
+      access_status = STATUS_OK;
     end
   end
+
+  // Hold the access one more cycle and finish it at X + 2, because the read multiplexer over
+  // every table does not fit one cycle at the slow corner. The values read are those before X + 1.
+  always_ff @(posedge clk or negedge xrst_n) begin
+    if (!xrst_n) begin
+      register_done_q <= 1'b0;
+      status_q <= '0;
+      read_select_q <= '0;
+      small_read_q <= '0;
+      gamma_read_q <= '0;
+      curve_read_q <= '0;
+      row_read_q <= '0;
+      bus_read_q <= '0;
+      color_read_q <= '0;
+    end else begin
+      register_done_q <= acc_start & ~map_go;
+      status_q <= access_status;
+      read_select_q <= {sel_row, sel_bus, sel_color, sel_gamma, sel_curve};
+      small_read_q <= small_read;
+      gamma_read_q <= gamma_read;
+      curve_read_q <= curve_read;
+      row_read_q <= row_read;
+      bus_read_q <= bus_read;
+      color_read_q <= color_read;
+    end
+  end
+
+  // finish the access
+  assign acc_done = register_done_q | map_done;
+  assign acc_status = map_done ? STATUS_OK : status_q;
 
   // control, scale and commit request
   always_ff @(posedge clk or negedge rst_n) begin
@@ -434,18 +472,21 @@ module reg_file #(
   assign bus_read = bus_coef[coef_index];
   assign color_read = color_coef[coef_index[1:0]];
 
-  // merge the read value
-  assign read_value = ({32{sel_id}} & ID_VALUE)
+  // merge the small registers
+  assign small_read = ({32{sel_id}} & ID_VALUE)
                     | ({32{sel_ctrl}} & {28'd0, commit_q, ir_en_q, aging_en_q, comp_en_q})
                     | ({32{sel_status}} & {18'd0, ready, in_frame, ir_in_use, live_ir, live_aging, live_comp, 3'd0, sticky_q})
                     | ({32{sel_count}} & {bad_count_q, good_count_q})
                     | ({32{sel_scale}} & {27'd0, scale_q})
-                    | ({32{sel_lfsr}} & lfsr_state)
-                    | ({32{sel_row}} & {20'd0, row_read})
-                    | ({32{sel_bus}} & {20'd0, bus_read})
-                    | ({32{sel_color}} & {20'd0, color_read})
-                    | ({32{sel_gamma}} & {13'd0, gamma_read})
-                    | ({32{sel_curve}} & {12'd0, curve_read});
+                    | ({32{sel_lfsr & ~aging_guard}} & lfsr_state);
+
+  // merge the held reads
+  assign read_value = small_read_q
+                    | ({32{read_select_q[4]}} & {20'd0, row_read_q})
+                    | ({32{read_select_q[3]}} & {20'd0, bus_read_q})
+                    | ({32{read_select_q[2]}} & {20'd0, color_read_q})
+                    | ({32{read_select_q[1]}} & {13'd0, gamma_read_q})
+                    | ({32{read_select_q[0]}} & {12'd0, curve_read_q});
 
   assign acc_rdata = map_done ? {2'b00, map_rd_data[map_macro][29:0]} : read_value;
 
