@@ -27,7 +27,7 @@ ci-early:
 
 # Every check that CI runs, with a pass and fail count
 ci:
-	JOBS=$(JOBS) scripts/ci.sh
+	scripts/ci.sh
 
 clean:
 	rm -rf build/*

@@ -11,30 +11,57 @@ set core [$block getCoreArea]
 set halo [expr {round($floorplan::halo * [$block getDbUnitsPerMicron])}]
 set registers [concat [list $::sram_read_register_pattern] $::sram_input_register_patterns]
 
-# The macro pin on a register's data input or output, through at most one single-input cell
-proc macro_pin {inst} {
-  foreach side {D Q} {
-    set iterm [$inst findITerm $side]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set nets [list [$iterm getNet]]
-    foreach other [[$iterm getNet] getITerms] {
-      set cell [$other getInst]
-      if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
-      set signals {}
-      foreach pin [$cell getITerms] {
-        if {[[$pin getMTerm] getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL"} { lappend signals $pin }
-      }
-      if {[llength $signals] == 2} {
-        foreach pin $signals { if {[$pin getNet] ne [$iterm getNet]} { lappend nets [$pin getNet] } }
+# The macro pin on a register's data input, through buffers and its load-enable multiplexer
+proc macro_pin_on_input {inst} {
+  set iterm [$inst findITerm D]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return {} }
+  set front [list [$iterm getNet]]
+  for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set cell [$other getInst]
+        if {[[$cell getMaster] isBlock]} { return $other }
+        if {$cell eq $inst || [[$cell getMaster] findMTerm CLK] ne "NULL"} continue
+        foreach pin [$cell getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+        }
       }
     }
-    foreach net $nets {
-      foreach other [$net getITerms] {
-        if {[[[$other getInst] getMaster] isBlock]} { return $other }
-      }
+    set front $next
+  }
+  return {}
+}
+
+# The macro pin on a register's output, through at most one single-input cell
+proc macro_pin_on_output {inst} {
+  set iterm [$inst findITerm Q]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return {} }
+  set nets [list [$iterm getNet]]
+  foreach other [[$iterm getNet] getITerms] {
+    set cell [$other getInst]
+    if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
+    set signals {}
+    foreach pin [$cell getITerms] {
+      if {[[$pin getMTerm] getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL"} { lappend signals $pin }
+    }
+    if {[llength $signals] == 2} {
+      foreach pin $signals { if {[$pin getNet] ne [$iterm getNet]} { lappend nets [$pin getNet] } }
+    }
+  }
+  foreach net $nets {
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} { return $other }
     }
   }
   return {}
+}
+
+proc macro_pin {inst} {
+  set pin [macro_pin_on_input $inst]
+  if {$pin eq {}} { set pin [macro_pin_on_output $inst] }
+  return $pin
 }
 
 set moved 0

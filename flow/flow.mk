@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 # RTL files and include folders named in design.json, relative to the project root
-design_files = $(if $(wildcard $(DESIGN_JSON)),$(shell $(FLOW_PYTHON) -c 'import glob, json, os, sys; \
+design_files := $(if $(wildcard $(DESIGN_JSON)),$(shell $(FLOW_PYTHON) -c 'import glob, json, os, sys; \
 	d = json.load(open(sys.argv[1])); root = sys.argv[2]; \
 	print(" ".join([os.path.join(root, f) for f in d["files"]] + \
 	[f for i in (d.get("inc") or []) for f in sorted(glob.glob(os.path.join(root, i, "*")))]))' \

@@ -2,8 +2,8 @@
 
 # Design sources
 design_field = $(if $(1),$(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d[sys.argv[2]] or []))' $(DESIGN_JSON) $(1)))
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(call design_field,files))
-export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_ROOT)/,$(call design_field,inc))
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(call design_field,files))
+export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_ROOT)/,$(call design_field,inc))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/comp_engine.sdc
 export FLOW_SDC = $(SDC_FILE)
 

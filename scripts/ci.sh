@@ -3,35 +3,57 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-JOBS="${JOBS:-8}"
+FUNCTION_JOBS="${FUNCTION_JOBS:-6}"
+FLOW_JOBS="${FLOW_JOBS:-8}"
 LOGS=build/ci
 mkdir -p "$LOGS"
 passed=0
 failed=0
 failures=()
 
-# Run one named step, keep its log, and count it
+# Count a finished step
+account() {
+  local name="$1" status="$2" seconds="$3"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $seconds s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $seconds s; last lines of $LOGS/$name.log:"
+    tail -n 30 "$LOGS/$name.log"
+  fi
+}
+
+# Run one named step in the foreground
 step() {
   local name="$1"
   shift
   echo "ci: $name: $*"
   local start=$SECONDS
-  if "$@" > "$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $LOGS/$name.log:"
-    tail -n 30 "$LOGS/$name.log"
-  fi
+  "$@" > "$LOGS/$name.log" 2>&1
+  account "$name" $? $((SECONDS - start))
 }
 
-step function signoff run signoff/comp_engine.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/signoff/ci_function
-step flow make ci-flow NUM_CORES="$JOBS"
-step floorplan_check make check-floorplan NUM_CORES="$JOBS"
-step floorplan_check_cases make check-floorplan-cases NUM_CORES="$JOBS"
-step early make ci-early NUM_CORES="$JOBS"
+# Start the bench, coverage and mutants beside the flow
+echo "ci: function: signoff run --only lock,design,bench,coverage,mutants"
+function_start=$SECONDS
+( signoff run signoff/comp_engine.toml --only lock,design,bench,coverage,mutants -j "$FUNCTION_JOBS" \
+    --out build/signoff/ci_function > "$LOGS/function.log" 2>&1
+  echo $? > "$LOGS/function.status" ) &
+function_pid=$!
+
+# Run the flow to global placement and the checks on it
+step flow make ci-flow NUM_CORES="$FLOW_JOBS"
+step floorplan_check make check-floorplan NUM_CORES="$FLOW_JOBS"
+step floorplan_check_cases make check-floorplan-cases NUM_CORES="$FLOW_JOBS"
+step early make ci-early JOBS="$FLOW_JOBS"
+
+# Collect the function step
+wait "$function_pid"
+function_status=$(cat "$LOGS/function.status" 2>/dev/null || echo 1)
+account function "$function_status" $((SECONDS - function_start))
+grep -E '^(PASS|FAIL|OPEN) |^SIGNOFF |figures:' "$LOGS/function.log" || true
 
 echo
 if [ "$failed" -gt 0 ]; then

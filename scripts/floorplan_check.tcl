@@ -350,18 +350,23 @@ if {$is_placed} {
     if {![name_matches $::sram_read_register_pattern [$inst getName]]} continue
     set data [$inst findITerm D]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
-    set net [$data getNet]
+    # Search back through the buffers and the load-enable multiplexer for the macro pin
     set pin {}
-    for {set depth 0} {$depth < 6 && $pin eq {}} {incr depth} {
-      set driver [driver_of $net]
-      if {$driver eq {}} break
-      if {[[[$driver getInst] getMaster] isBlock]} { set pin $driver; break }
-      set inputs {}
-      foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    set front [list [$data getNet]]
+    for {set depth 0} {$depth < 6 && $pin eq {} && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach net $front {
+        set driver [driver_of $net]
+        if {$driver eq {}} continue
+        set driver_inst [$driver getInst]
+        if {[[$driver_inst getMaster] isBlock]} { set pin $driver; break }
+        if {[$driver_inst getName] eq [$inst getName]} continue
+        if {[[$driver_inst getMaster] findMTerm CLK] ne "NULL"} continue
+        foreach iterm [$driver_inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+        }
       }
-      if {[llength $inputs] != 1} break
-      set net [lindex $inputs 0]
+      set front $next
     }
     if {$pin eq {}} {
       lappend problems "[$inst getName] is not fed by a macro output"
