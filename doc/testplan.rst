@@ -17,8 +17,16 @@ Testbench
 ``pclk`` runs at the period given by ``+period_ns`` (13.333 ns when absent)
 and ``ring_clk`` at 40 ns, offset from ``pclk``. Inputs are driven on the
 falling edge of their clock, so every value is stable at the sampling edge.
-``scan_en``, ``test_mode`` and ``scan_in`` are held low. Both resets are low
-for 400 ns at the start, and the comparison starts when they have acted.
+``scan_en`` and ``scan_in`` are held low, and so is ``test_mode`` except in
+one step of the resets run. Both resets are low for 400 ns at the start, and
+the comparison starts when they have acted.
+
+Every run first reads ``ID`` and takes the number of gamma segments from
+bits 7 to 0. The run fails at once if the model returns another number in
+the same read. Every loop over the gamma tables, every gamma address and
+every expected NO_REG status follows that number, so the testbench needs no
+change when ``GAMMA_SEGMENTS`` changes. The aging curves always have 16
+segments.
 Resets driven by the tests are applied at instants at least 1 ns away from
 every rising edge, at the minimum lengths of the interface (160 ns each)
 unless a test says otherwise.
@@ -53,6 +61,8 @@ The direct checks:
    * - Latency of six cycles between the sampling edges, for every pair
      - Every run
    * - Ring forwarding delay of 20 cycles and unchanged foreign bytes
+     - Every run
+   * - ``ID``, with the same number of gamma segments as the model
      - Every run
    * - Reset value of every register, and of ``STATUS`` bit 13 (ready)
      - regs, resets
@@ -106,7 +116,10 @@ Runs
        committed. A short frame is followed by two full 1080 x 1920 frames
        with compensation, aging and the IR model on. The images vary by tile
        and zone, with codes of 0 and 1023, tile gains of 0 and 4095, and
-       zones whose IR gain is clamped at 1023 next to zones at 0.
+       zones whose IR gain is clamped at 1023 next to zones at 0. The gamma
+       tables saturate in their top segment, and the loads of the first
+       full frame are heavy enough that the running sum of the zone totals
+       on the bus ladder passes several multiples of 2^20.
        Coefficient writes are refused while the IR model runs, and a sof
        arrives while it runs. The IR model is then off for a frame with a
        new image and enabled again, and the IR gains must stay at unity in
@@ -117,9 +130,10 @@ Runs
    * - ``+test=regs``
      - Every register is read at reset, written and read back (all ones for
        the widths, distinct values against aliasing). Writes to read-only
-       registers, addresses without a register, guarded writes while an
-       enable is set or in effect, and an LFSR of zero must be refused.
-       ``STATUS`` bits are cleared by writing ones. A commit written inside
+       registers, addresses without a register (gamma segments at and above
+       ``GAMMA_SEGMENTS`` included), guarded writes and reads of the aging
+       map and ``LFSR`` while an enable is set or in effect, and an LFSR of
+       zero must be refused. ``STATUS`` bits are cleared by writing ones. A commit written inside
        a frame applies at the next frame, line 0 included. ``CTRL`` is
        written to land two and one cycles before, at, and one cycle after
        the frame-start point.
@@ -132,7 +146,9 @@ Runs
        traffic, three times. An odd number of accesses is followed by a
        reset of either side alone. ``pclk`` is stopped after a launch, which
        gives PENDING and then BUSY, and either a ``pix_rst_n`` discards the
-       write or a restart completes it.
+       write or a restart completes it. Last, in test mode, a ``ring_rst_n``
+       falls and rises while ``pclk`` is stopped after an odd number of
+       accesses, and the accesses after it must complete normally.
      - DR-2, R2-1
      - 0.5 ms
    * - ``+test=reset_sweep``
@@ -143,9 +159,9 @@ Runs
      - DR-2, R2-1
      - 0.4 ms
    * - ``+test=blanking``
-     - Vertical blanking of exactly 4,096 cycles and horizontal blanking of
-       exactly 32 cycles are compensated. One cycle less of each is flagged
-       and passed unchanged. The run also sends a sof inside a frame, a frame
+     - Vertical blanking of exactly 4,096 cycles, horizontal blanking of 81
+       cycles and then of exactly 32 cycles are compensated. One cycle less
+       of each limit is flagged and passed unchanged. The run also sends a sof inside a frame, a frame
        of stray pairs without sof, a late sof after stray pairs, and stray
        pairs in vertical blanking.
      - DR-4
@@ -153,7 +169,8 @@ Runs
    * - ``+test=malformed``
      - Lines that are too long or too short, a missing eol, and frames with
        too few or too many lines are flagged. The first lines of the next
-       frame are compensated again.
+       frame are compensated again, with codes whose product with the gain
+       lands within 64 below a rounding step of the output.
      - DR-4
      - 0.8 ms
    * - ``+test=aging``
@@ -204,6 +221,11 @@ against the model only. In the R2-1 sweep the status follows from the time
 of the fall alone, because the ring crossing reset acts at once: BUSY before
 the launch edge, FAILED up to the response edge 14 cycles later, and the
 normal status after it.
+
+In test mode the reset ports drive the reset nets directly. The model clears
+the pclk side of the ring crossing as soon as a reset port falls, but clears
+the rest of the pclk domain at the next ``pclk`` edge. A test that pulses
+``pix_rst_n`` in test mode must therefore keep it low across a ``pclk`` edge.
 
 Which words of the row under update are written before a ``pix_rst_n``
 depends on the schedule of the update, which the interface leaves free, so

@@ -1,7 +1,7 @@
 // comp_engine reference model
 
 module comp_engine_model #(
-  parameter int GAMMA_SEGMENTS = 16
+  parameter int GAMMA_SEGMENTS = 8
 ) (
   input  logic        pclk,
   input  logic        pix_rst_n,
@@ -80,9 +80,10 @@ module comp_engine_model #(
   logic [1:0] ring_main_sync;
   logic [1:0] ring_cross_sync;
 
-  // In test mode the reset ports drive the nets directly, and the pclk nets are still sampled at the edge.
   // The pclk flops clear at the second edge after the port falls, and the first edge out of reset is the
   // third after it rises, so each pclk net is low while either synchronizer stage holds a low.
+  // In test mode the reset ports drive the nets directly. The pclk main domain still takes its reset at an
+  // edge, so a pix_rst_n pulse in test mode must span a pclk edge. The crossing is cleared at once.
   wire both_resets_n = pix_rst_n & ring_rst_n;
   wire pix_main_n    = test_mode ? pix_rst_n     : &pix_main_sync;
   wire pix_cross_n   = test_mode ? both_resets_n : &pix_cross_sync;
@@ -548,12 +549,13 @@ module comp_engine_model #(
     return ctrl_enable[0] || ctrl_enable[1] || comp_effect || aging_effect;
   endfunction
 
-  // Reads of AGING_SCALE, LFSR and the coefficients are never refused, since only their writes are guarded.
+  // Reads of AGING_SCALE and the coefficients are never refused, since only their writes are guarded. LFSR
+  // reads are refused with the map, because the aging update steps it word by word.
   function automatic logic [7:0] access_status(int address, logic write, logic [31:0] data);
     if (address == 'h0000 || address == 'h0003) return write ? STATUS_REFUSED : STATUS_OK;
     if (address == 'h0001 || address == 'h0002) return STATUS_OK;
     if (address == 'h0004) return (write && aging_owned()) ? STATUS_REFUSED : STATUS_OK;
-    if (address == 'h0005) return (write && (aging_owned() || data == 0)) ? STATUS_REFUSED : STATUS_OK;
+    if (address == 'h0005) return (aging_owned() || (write && data == 0)) ? STATUS_REFUSED : STATUS_OK;
     if (is_coefficient(address)) return (write && ir_window) ? STATUS_REFUSED : STATUS_OK;
     if (is_gamma(address) || is_curve(address)) return STATUS_OK;
     if (is_map(address)) return aging_owned() ? STATUS_REFUSED : STATUS_OK;
@@ -757,6 +759,25 @@ module comp_engine_model #(
           pclk_answer_data   <= map_hold_data;
         end
       end
+    end
+  end
+
+  // In test mode a reset port clears the pclk side of the crossing at once, also while pclk is stopped.
+  always @(negedge pix_cross_n) begin
+    if (test_mode) begin
+      request_sync       <= '0;
+      request_seen       <= 1'b0;
+      take_pending       <= 1'b0;
+      take_write         <= 1'b0;
+      take_address       <= '0;
+      take_data          <= '0;
+      pclk_ack_toggle    <= 1'b0;
+      pclk_alive         <= 1'b0;
+      pclk_answer_status <= '0;
+      pclk_answer_data   <= '0;
+      map_wait           <= '0;
+      map_hold_status    <= '0;
+      map_hold_data      <= '0;
     end
   end
 

@@ -50,17 +50,18 @@ module comp_engine_tb;
   localparam logic [31:0] S_EFFECT       = 32'h0F00;
 
   // reset values
-  localparam logic [31:0] ID_VALUE   = 32'hC0E1_0110;
+  localparam logic [31:0] ID_BASE    = 32'hC0E1_0100;
   localparam logic [31:0] LFSR_RESET = 32'h1D87_2B41;
 
   // frame geometry
-  localparam int PAIRS     = 540;
-  localparam int LINES     = 1920;
-  localparam int HBLANK    = 31;
-  localparam int VBLANK    = 4096;
-  localparam int FSP_DELAY = 4080;
-  localparam int LATENCY   = 6;
-  localparam int TILES     = 2040;
+  localparam int PAIRS       = 540;
+  localparam int LINES       = 1920;
+  localparam int HBLANK      = 31;
+  localparam int LONG_HBLANK = 80;
+  localparam int VBLANK      = 4096;
+  localparam int FSP_DELAY   = 4080;
+  localparam int LATENCY     = 6;
+  localparam int TILES       = 2040;
 
   // ring timing
   localparam int RING_DELAY   = 20;
@@ -79,6 +80,7 @@ module comp_engine_tb;
   localparam int IMG_Y     = 2;
   localparam int IMG_Z     = 3;
   localparam int IMG_FLAT  = 4;
+  localparam int IMG_ROUND = 5;
 
   // ports
   logic        pclk = 0;
@@ -158,6 +160,10 @@ module comp_engine_tb;
   real         period_ns = 13.333;
   bit          compare_on = 0;
   bit          ring_check_on = 0;
+
+  // gamma segments, taken from ID at the start of every run
+  int          segments = 8;
+  logic [31:0] ID_VALUE = ID_BASE | 32'd8;
 
   function automatic void say(string msg);
     $display("[%0.3f us] %s: %s", $realtime / 1000.0, test_name, msg);
@@ -804,11 +810,15 @@ module comp_engine_tb;
     for (int tile = 0; tile < TILES; tile++) map_ref[tile] = burst_rdata[tile];
   endtask
 
+  // The varied tables keep one shape for every segment count and saturate in the top segment. With them
+  // the workload's bus-ladder current passes several multiples of 2^20 while the totals are summed.
+  // The plain tables give a current of twice the code.
   task automatic program_gamma(bit varied);
     for (int k = 0; k < 3; k++)
-      for (int s = 0; s < 16; s++) begin
-        if (varied) queue_write(A_GAMMA + 16'(16'h100 * k + s), gamma_word(s == 0 ? 0 : 120 * s + 5 * k, 12 + s + 2 * k));
-        else queue_write(A_GAMMA + 16'(16'h100 * k + s), gamma_word(128 * s, 16));
+      for (int s = 0; s < segments; s++) begin
+        if (varied) queue_write(A_GAMMA + 16'(16'h100 * k + s),
+                                gamma_word(s == 0 ? 0 : (1920 / segments) * s + 5 * k, 13 + (16 * s) / segments + 2 * k));
+        else queue_write(A_GAMMA + 16'(16'h100 * k + s), gamma_word((2048 / segments) * s, 16));
       end
     run_burst();
   endtask
@@ -853,6 +863,18 @@ module comp_engine_tb;
   // ------------------------------------------------------------------
   // images
 
+  // codes whose product with the flat gain of their color lands within 64 below a rounding step
+  int near_step[3][$];
+
+  function automatic void find_near_steps();
+    for (int k = 0; k < 3; k++) begin
+      near_step[k].delete();
+      for (int c = 0; c < 1024; c++)
+        if ((c * drive_base[k] + 1024) % 2048 >= 1984 && c * drive_base[k] + 1024 < 1024 * 2048) near_step[k].push_back(c);
+      if (near_step[k].size() == 0) fail($sformatf("no code lands near a rounding step with gain %0d", drive_base[k]));
+    end
+  endfunction
+
   function automatic logic [9:0] code_at(int image, int x, int y, int k);
     int tile_x = x >> 5;
     int tile_y = y >> 5;
@@ -873,6 +895,7 @@ module comp_engine_tb;
       end
       IMG_Z: value = 1023 - ((x + 2 * y + 300 * k) % 1024);
       IMG_FLAT: value = 512;
+      IMG_ROUND: value = near_step[k].size() == 0 ? 0 : near_step[k][((x >> 1) + 3 * y) % near_step[k].size()];
       default: value = (x + y + 97 * k) % 1024;
     endcase
     if (value > 1023) value = 1023;
@@ -982,6 +1005,29 @@ module comp_engine_tb;
     wait_pclk(4);
   endtask
 
+  // take the gamma segment count from ID and stop at once when the model was built for another
+  task automatic read_segments();
+    longint start = 0;
+    logic [63:0] bytes = packet(0, A_ID, 32'h0);
+    logic [31:0] data;
+    logic [31:0] model_data;
+    logic [7:0] status;
+    ring_send(bytes, start);
+    ring_collect(start, bytes, data, status);
+    model_data = model_rdata(start);
+    check_status("read of ID", status, ST_OK);
+    segments = int'(data[7:0]);
+    ID_VALUE = ID_BASE | 32'(segments);
+    say($sformatf("ID %h: %0d gamma segments, model %0d", data, segments, model_data[7:0]));
+    if (data[31:8] !== ID_BASE[31:8]) fail($sformatf("ID reads %h, expected %h in bits 31 to 8", data, ID_BASE));
+    if (segments != 8 && segments != 16 && segments != 32) fail($sformatf("ID gives %0d gamma segments", segments));
+    if (model_data[7:0] !== data[7:0]) begin
+      fail($sformatf("ID gives %0d gamma segments and the model %0d", segments, model_data[7:0]));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // test: register map over the ring
 
@@ -998,7 +1044,7 @@ module comp_engine_tb;
     for (int c = 0; c < 17; c++) queue_read(A_BUS_COEF + 16'(c), ST_OK, 1, 32'h0);
     for (int k = 0; k < 3; k++) queue_read(A_COLOR_COEF + 16'(k), ST_OK, 1, 32'h0);
     for (int k = 0; k < 3; k++)
-      for (int s = 0; s < 16; s++) queue_read(A_GAMMA + 16'(16'h100 * k + s), ST_OK, 1, 32'h0);
+      for (int s = 0; s < segments; s++) queue_read(A_GAMMA + 16'(16'h100 * k + s), ST_OK, 1, 32'h0);
     for (int k = 0; k < 3; k++)
       for (int s = 0; s < 16; s++) queue_read(A_CURVE + 16'(16'h10 * k + s), ST_OK, 1, curve_word(2048, 0));
     run_burst();
@@ -1008,8 +1054,13 @@ module comp_engine_tb;
     return 32'h9E37_79B9 * (32'(address) + 32'd7) ^ 32'h5A5A_A5A5;
   endfunction
 
-  logic [15:0] no_reg_addresses[14] = '{16'h0006, 16'h00FF, 16'h011E, 16'h0131, 16'h0143, 16'h1010, 16'h10FF,
-                                         16'h1300, 16'h2030, 16'h3000, 16'h4800, 16'hFFFF, 16'h0200, 16'h8000};
+  logic [15:0] no_reg_addresses[13] = '{16'h0006, 16'h00FF, 16'h011E, 16'h0131, 16'h0143, 16'h10FF, 16'h1300,
+                                         16'h2030, 16'h3000, 16'h4800, 16'hFFFF, 16'h0200, 16'h8000};
+
+  // last segment of color 2
+  function automatic logic [15:0] last_gamma();
+    return A_GAMMA + 16'h200 + 16'(segments - 1);
+  endfunction
 
   task automatic check_read_write();
     int map_words[4] = '{0, 33, 510, 511};
@@ -1026,8 +1077,8 @@ module comp_engine_tb;
     queue_read(A_BUS_COEF + 16'd16, ST_OK, 1, 32'hFFF);
     queue_write(A_COLOR_COEF + 16'd2, 32'hFFFF_FFFF);
     queue_read(A_COLOR_COEF + 16'd2, ST_OK, 1, 32'hFFF);
-    queue_write(A_GAMMA + 16'h20F, 32'hFFFF_FFFF);
-    queue_read(A_GAMMA + 16'h20F, ST_OK, 1, 32'h7FFFF);
+    queue_write(last_gamma(), 32'hFFFF_FFFF);
+    queue_read(last_gamma(), ST_OK, 1, 32'h7FFFF);
     queue_write(A_CURVE + 16'h2F, 32'hFFFF_FFFF);
     queue_read(A_CURVE + 16'h2F, ST_OK, 1, 32'hFFFFF);
     queue_write(A_MAP + 16'h7FF, 32'hFFFF_FFFF);
@@ -1041,7 +1092,7 @@ module comp_engine_tb;
     for (int c = 0; c < 17; c++) queue_write(A_BUS_COEF + 16'(c), pattern(A_BUS_COEF + 16'(c)));
     for (int k = 0; k < 3; k++) queue_write(A_COLOR_COEF + 16'(k), pattern(A_COLOR_COEF + 16'(k)));
     for (int k = 0; k < 3; k++)
-      for (int s = 0; s < 16; s++) queue_write(A_GAMMA + 16'(16'h100 * k + s), pattern(A_GAMMA + 16'(16'h100 * k + s)));
+      for (int s = 0; s < segments; s++) queue_write(A_GAMMA + 16'(16'h100 * k + s), pattern(A_GAMMA + 16'(16'h100 * k + s)));
     for (int k = 0; k < 3; k++)
       for (int s = 0; s < 16; s++) queue_write(A_CURVE + 16'(16'h10 * k + s), pattern(A_CURVE + 16'(16'h10 * k + s)));
     for (int m = 0; m < 4; m++)
@@ -1053,7 +1104,7 @@ module comp_engine_tb;
     for (int c = 0; c < 17; c++) queue_read(A_BUS_COEF + 16'(c), ST_OK, 1, pattern(A_BUS_COEF + 16'(c)), 32'hFFF);
     for (int k = 0; k < 3; k++) queue_read(A_COLOR_COEF + 16'(k), ST_OK, 1, pattern(A_COLOR_COEF + 16'(k)), 32'hFFF);
     for (int k = 0; k < 3; k++)
-      for (int s = 0; s < 16; s++)
+      for (int s = 0; s < segments; s++)
         queue_read(A_GAMMA + 16'(16'h100 * k + s), ST_OK, 1, pattern(A_GAMMA + 16'(16'h100 * k + s)), 32'h7FFFF);
     for (int k = 0; k < 3; k++)
       for (int s = 0; s < 16; s++)
@@ -1070,13 +1121,19 @@ module comp_engine_tb;
     queue_read(A_FRAME_COUNT, ST_OK, 1, 32'h0);
     run_burst();
 
-    // addresses without a register
+    // addresses without a register, gamma segments above the table included
     foreach (no_reg_addresses[i]) begin
       queue_read(no_reg_addresses[i], ST_NO_REG);
       queue_write(no_reg_addresses[i], 32'hFFFF_FFFF, ST_NO_REG);
     end
+    for (int k = 0; k < 3; k++) begin
+      queue_read(A_GAMMA + 16'(16'h100 * k + segments), ST_NO_REG);
+      queue_write(A_GAMMA + 16'(16'h100 * k + segments), 32'hFFFF_FFFF, ST_NO_REG);
+    end
+    queue_write(A_GAMMA + 16'h100 + 16'(2 * segments - 1), 32'hFFFF_FFFF, ST_NO_REG);
     queue_read(A_CURVE + 16'h2F, ST_OK, 1, pattern(A_CURVE + 16'h2F), 32'hFFFFF);
-    queue_read(A_GAMMA + 16'h20F, ST_OK, 1, pattern(A_GAMMA + 16'h20F), 32'h7FFFF);
+    queue_read(last_gamma(), ST_OK, 1, pattern(last_gamma()), 32'h7FFFF);
+    queue_read(A_GAMMA + 16'(segments - 1), ST_OK, 1, pattern(A_GAMMA + 16'(segments - 1)), 32'h7FFFF);
     run_burst();
   endtask
 
@@ -1087,11 +1144,14 @@ module comp_engine_tb;
     queue_write(A_CTRL, COMP_EN);
     queue_write(A_AGING_SCALE, 32'd7, ST_REFUSED);
     queue_write(A_LFSR, 32'h1111_2222, ST_REFUSED);
+    queue_read(A_LFSR, ST_REFUSED);
+    queue_read(A_AGING_SCALE, ST_OK, 1, 32'd5);
     queue_write(word, 32'h0000_0DEF, ST_REFUSED);
     queue_read(word, ST_REFUSED);
     queue_write(A_CTRL, AGING_EN);
     queue_write(A_AGING_SCALE, 32'd7, ST_REFUSED);
     queue_write(A_LFSR, 32'h1111_2222, ST_REFUSED);
+    queue_read(A_LFSR, ST_REFUSED);
     queue_write(word, 32'h0000_0DEF, ST_REFUSED);
     queue_read(word, ST_REFUSED);
     queue_write(A_CTRL, IR_EN);
@@ -1113,6 +1173,7 @@ module comp_engine_tb;
     reg_write(A_AGING_SCALE, 32'd3, ST_REFUSED);
     reg_write(word, 32'h0000_0DEF, ST_REFUSED);
     reg_expect(word, 32'h0, 32'h0, ST_REFUSED);
+    reg_expect(A_LFSR, 32'h0, 32'h0, ST_REFUSED);
     wait_pclk_edge(last_pair_edge + VBLANK);
     quick_frame();
     bad_frames++;
@@ -1417,6 +1478,29 @@ module comp_engine_tb;
     reg_expect(A_ID, ID_VALUE);
   endtask
 
+  // A ring reset in test mode clears both sides of the crossing at once. With pclk stopped no pclk edge
+  // falls inside the reset, so the pclk side must leave it with no request seen after an odd count.
+  task automatic check_test_mode_reset();
+    say("test mode: ring reset with pclk stopped after an odd number of accesses");
+    ring_reset_pulse(4);
+    settle();
+    reg_write(A_AGING_SCALE, 32'd7);
+    test_mode = 1;
+    wait_safe();
+    pclk_enable = 0;
+    wait_ring(2);
+    ring_reset_pulse(4);
+    wait_ring(2);
+    wait_safe();
+    pclk_enable = 1;
+    settle();
+    reg_expect(A_AGING_SCALE, 32'd7);
+    reg_expect(A_ID, ID_VALUE);
+    test_mode = 0;
+    wait_ring(2);
+    reg_expect(A_CTRL, 32'h0);
+  endtask
+
   task automatic test_resets();
     logic [31:0] rdata;
     logic [7:0] status;
@@ -1551,6 +1635,7 @@ module comp_engine_tb;
     check_pclk_stop(0, 1);
     check_pclk_stop(1, 1);
     check_pclk_stop(0, 0);
+    check_test_mode_reset();
   endtask
 
   // ------------------------------------------------------------------
@@ -1659,12 +1744,13 @@ module comp_engine_tb;
     setup_flat_gain(2560);
     end_edge = last_pair_edge;
 
-    say("vertical blanking at the limit, horizontal blanking at the limit and one below");
+    // The long blanking of 80 cycles is legal and must not read as a short one of 80 - 64 cycles.
+    say("vertical blanking at the limit, long horizontal blanking, then at the limit and one below");
     fork
       begin
         for (int y = 0; y < 4; y++) begin
           send_line(IMG_RAMP, y, MODE_GAIN, PAIRS, PAIRS - 1, -1, y == 0, y == 0 ? end_edge + VBLANK : 0);
-          drive_idle(y < 3 ? HBLANK : HBLANK - 1);
+          drive_idle(y == 0 ? LONG_HBLANK : (y < 3 ? HBLANK : HBLANK - 1));
         end
         send_line(IMG_RAMP, 4, MODE_GAIN, PAIRS, PAIRS - 1, 0);
         drive_idle(400);
@@ -1672,7 +1758,9 @@ module comp_engine_tb;
         drive_idle(1);
       end
       begin
-        wait_pclk_edge(end_edge + VBLANK + 4 * (PAIRS + HBLANK) + PAIRS + 20);
+        wait_pclk_edge(end_edge + VBLANK + 3 * PAIRS + 2 * HBLANK + LONG_HBLANK + 20);
+        expect_status(S_COMP | S_IN_FRAME, S_STICKY | S_EFFECT | S_IN_FRAME);
+        wait_pclk_edge(end_edge + VBLANK + 4 * (PAIRS + HBLANK) + LONG_HBLANK + PAIRS + 20);
         expect_status(S_SHORT_HBLANK | S_COMP | S_IN_FRAME, S_STICKY | S_EFFECT | S_IN_FRAME);
         clear_status();
       end
@@ -1816,9 +1904,10 @@ module comp_engine_tb;
       wait_pclk_edge(end_edge + FSP_DELAY + 4);
     end
 
-    say("recovery: a frame after the malformed ones is compensated");
+    say("recovery: a frame after the malformed ones is compensated, with codes just below rounding steps");
+    find_near_steps();
     fork
-      partial_frame(IMG_Y, end_edge + VBLANK, 3, MODE_GAIN);
+      partial_frame(IMG_ROUND, end_edge + VBLANK, 3, MODE_GAIN);
       begin
         wait_pclk_edge(end_edge + VBLANK + 2 * (PAIRS + HBLANK) + 100);
         expect_status(S_COMP | S_IN_FRAME, S_STICKY | S_EFFECT | S_IN_FRAME);
@@ -2156,6 +2245,7 @@ module comp_engine_tb;
     pix_check_on = 1;
     ring_check_on = 1;
     settle();
+    read_segments();
 
     case (test_name)
       "workload": test_workload();
