@@ -233,3 +233,34 @@ the model cannot predict them. The testbench leaves the read data of that row
 out of the model comparison and checks each word against its old value and
 the model's updated value. It then writes the old words back over the ring to
 both, so the comparison is exact again for the rest of the run.
+
+Mutants
+-------
+
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 more
+in control logic. Its last run before this plan (on the RTL of the commit that
+adds the gamma segment count to the bench) caught 27 of 30 and 19 of 20.
+These survivors are answered by the runs named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+   * - Line-blanking counter stuck below its limit (frame_seq)
+     - ``blanking``: an 80-cycle line blanking, then lines at the limit
+   * - Seen toggle of the ring request never reset (ring_slave)
+     - ``resets``: an odd number of accesses, then a ring reset in test mode
+       with pclk stopped
+   * - Bit 20 of the IR bus current inverted (ir_model)
+     - ``workload``: a gamma slope that puts the bus current past 2^21
+   * - Bit 0 of the blue band sum stuck at 1 (the ``u_band_hi`` read
+       register)
+     - ``aging``: stress scale 0 and a sparse image, so each band sum is
+       added in whole and read back; seen to fail on a copy with the fault
+   * - Ring ``busy`` term of a launch (ring_slave), a low partial-product bit
+       of lane 5 (gain_lane) and the zone-gain request flag (gain_fetch)
+     - None found. Each changes a value that never reaches a port: a byte
+       that the response overwrites, a sum bit below the rounding, and a
+       request whose data are held until they are used. They are listed as
+       survivors.

@@ -81,6 +81,7 @@ module comp_engine_tb;
   localparam int IMG_Z     = 3;
   localparam int IMG_FLAT  = 4;
   localparam int IMG_ROUND = 5;
+  localparam int IMG_DIM   = 6;
 
   // ports
   logic        pclk = 0;
@@ -895,6 +896,7 @@ module comp_engine_tb;
       end
       IMG_Z: value = 1023 - ((x + 2 * y + 300 * k) % 1024);
       IMG_FLAT: value = 512;
+      IMG_DIM: value = (x + y) % 4 == 0 ? 1 : 0;
       IMG_ROUND: value = near_step[k].size() == 0 ? 0 : near_step[k][((x >> 1) + 3 * y) % near_step[k].size()];
       default: value = (x + y + 97 * k) % 1024;
     endcase
@@ -2207,6 +2209,35 @@ module comp_engine_tb;
       for (int t = 0; t < 34; t++) map_ref[34 + t] = prior[34 + t];
       reg_expect(map_address(1, 33), prior[34 + 33]);
     end
+
+    // With the stress scale at 0 and codes below 64 every band sum is added in whole, so the
+    // read-back of tile row 0 shows each bit of the sums.
+    say("exact band sums: stress scale 0 and a sparse image of codes 0 and 1");
+    for (int t = 0; t < 34; t++) queue_write(map_address(0, t), 32'h0);
+    run_burst();
+    for (int t = 0; t < 34; t++) map_ref[t] = 32'h0;
+    wait_pclk_edge(last_pair_edge + VBLANK);
+    reg_write(A_AGING_SCALE, 32'd0);
+    program_gamma(0);
+    reg_write(A_CTRL, AGING_EN | COMMIT);
+    quick_frame();
+    clear_status();
+    wait_pclk_edge(last_pair_edge + FSP_DELAY + 4);
+    end_edge = last_pair_edge;
+    fork
+      partial_frame(IMG_DIM, end_edge + VBLANK, 76, MODE_BYPASS);
+      begin
+        wait_pclk_edge(end_edge + VBLANK + 60 * (PAIRS + HBLANK));
+        reg_write(A_CTRL, 32'h0);
+      end
+    join
+    wait_pclk_edge(last_pair_edge + FSP_DELAY + 4);
+    for (int t = 0; t < 34; t++) queue_read(map_address(0, t));
+    run_burst();
+    aged = 0;
+    for (int t = 0; t < 34; t++) if (burst_rdata[t] != 32'h0) aged++;
+    say($sformatf("%0d of 34 tiles of row 0 took their whole band sum, column 0 reads %h", aged, burst_rdata[0]));
+    if (aged != 34) fail("tile row 0 did not take its band sums");
   endtask
 
   // ------------------------------------------------------------------
