@@ -19,41 +19,63 @@ module current_est #(
   output logic [5:0][10:0] current
 );
 
-  logic current_enable;
-  logic current_clk;
+  logic select_valid_q;
+  logic select_sof_q;
+  logic select_eol_q;
+  logic select_accum_q;
+  logic select_enable;
+  logic select_clk;
+  logic sum_enable;
+  logic sum_clk;
 
-  // delay the pair flags by the current rank
+  // delay the pair flags by the select and sum ranks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cur_valid <= 1'b0;
-      cur_sof   <= 1'b0;
-      cur_eol   <= 1'b0;
-      cur_accum <= 1'b0;
+      select_valid_q <= 1'b0;
+      select_sof_q   <= 1'b0;
+      select_eol_q   <= 1'b0;
+      select_accum_q <= 1'b0;
+      cur_valid      <= 1'b0;
+      cur_sof        <= 1'b0;
+      cur_eol        <= 1'b0;
+      cur_accum      <= 1'b0;
     end else begin
-      cur_valid <= out_valid;
-      cur_sof   <= out_sof;
-      cur_eol   <= out_eol;
-      cur_accum <= out_accum;
+      select_valid_q <= out_valid;
+      select_sof_q   <= out_sof;
+      select_eol_q   <= out_eol;
+      select_accum_q <= out_accum;
+      cur_valid      <= select_valid_q;
+      cur_sof        <= select_sof_q;
+      cur_eol        <= select_eol_q;
+      cur_accum      <= select_accum_q;
     end
   end
 
-  // clock the currents only for pairs that are summed
-  assign current_enable = out_valid & out_accum;
+  // clock each rank only for pairs that are summed
+  assign select_enable = out_valid & out_accum;
+  assign sum_enable    = select_valid_q & select_accum_q;
 
-  clock_gate u_cg_current (
+  clock_gate u_cg_select (
     .clk         (clk),
-    .enable      (current_enable),
+    .enable      (select_enable),
     .test_enable (scan_en),
-    .gclk        (current_clk)
+    .gclk        (select_clk)
+  );
+
+  clock_gate u_cg_sum (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
   );
 
   // lanes, color l mod 3
   current_lane #(
     .GAMMA_SEGMENTS (GAMMA_SEGMENTS)
   ) u_lane0 (
-    .clk           (current_clk),
+    .select_clk    (select_clk),
+    .sum_clk       (sum_clk),
     .rst_n         (rst_n),
-    .enable        (current_enable),
     .code          (out_data[9:0]),
     .table_entries (gamma_live[0]),
     .current       (current[0])
@@ -62,9 +84,9 @@ module current_est #(
   current_lane #(
     .GAMMA_SEGMENTS (GAMMA_SEGMENTS)
   ) u_lane1 (
-    .clk           (current_clk),
+    .select_clk    (select_clk),
+    .sum_clk       (sum_clk),
     .rst_n         (rst_n),
-    .enable        (current_enable),
     .code          (out_data[19:10]),
     .table_entries (gamma_live[1]),
     .current       (current[1])
@@ -73,9 +95,9 @@ module current_est #(
   current_lane #(
     .GAMMA_SEGMENTS (GAMMA_SEGMENTS)
   ) u_lane2 (
-    .clk           (current_clk),
+    .select_clk    (select_clk),
+    .sum_clk       (sum_clk),
     .rst_n         (rst_n),
-    .enable        (current_enable),
     .code          (out_data[29:20]),
     .table_entries (gamma_live[2]),
     .current       (current[2])
@@ -84,9 +106,9 @@ module current_est #(
   current_lane #(
     .GAMMA_SEGMENTS (GAMMA_SEGMENTS)
   ) u_lane3 (
-    .clk           (current_clk),
+    .select_clk    (select_clk),
+    .sum_clk       (sum_clk),
     .rst_n         (rst_n),
-    .enable        (current_enable),
     .code          (out_data[39:30]),
     .table_entries (gamma_live[0]),
     .current       (current[3])
@@ -95,9 +117,9 @@ module current_est #(
   current_lane #(
     .GAMMA_SEGMENTS (GAMMA_SEGMENTS)
   ) u_lane4 (
-    .clk           (current_clk),
+    .select_clk    (select_clk),
+    .sum_clk       (sum_clk),
     .rst_n         (rst_n),
-    .enable        (current_enable),
     .code          (out_data[49:40]),
     .table_entries (gamma_live[1]),
     .current       (current[4])
@@ -106,9 +128,9 @@ module current_est #(
   current_lane #(
     .GAMMA_SEGMENTS (GAMMA_SEGMENTS)
   ) u_lane5 (
-    .clk           (current_clk),
+    .select_clk    (select_clk),
+    .sum_clk       (sum_clk),
     .rst_n         (rst_n),
-    .enable        (current_enable),
     .code          (out_data[59:50]),
     .table_entries (gamma_live[2]),
     .current       (current[5])

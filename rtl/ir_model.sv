@@ -32,8 +32,10 @@ module ir_model (
     OP_COLOR2
   } op_t;
 
-  // A slot of four cycles handles one zone: its row product in phase 1 and
-  // the color products of the zone before it in phases 0, 2 and 3. Row 31
+  // A slot of four cycles handles one zone: its row product in phase 0 and
+  // the color products of the zone before it in phases 1 to 3. A product
+  // lands four cycles after its issue, so a drop is ready for the next row
+  // product and holds until the third color product has taken it. Row 31
   // marks the bus slot that opens each column, and column 17 the two slots
   // that finish the last zone.
   localparam logic [4:0] BUS_ROW = 5'd31;
@@ -41,10 +43,11 @@ module ir_model (
   localparam logic [4:0] END_COLUMN = 5'd17;
   localparam logic [8:0] ZONE_WORDS = 9'd510;
   localparam logic [8:0] LAST_ROW_BASE = 9'd493;
+  localparam logic [9:0] TOTALS_END = 10'd512;
 
   // sequencer
   mode_t      mode_q;
-  logic [8:0] count_q;
+  logic [9:0] count_q;
   logic [1:0] phase_q;
   logic [4:0] row_q;
   logic [4:0] column_q;
@@ -66,6 +69,7 @@ module ir_model (
   // multiplier issue and gain writes
   op_t         op;
   op_t         op_q;
+  op_t         half_op_q;
   op_t         product_op_q;
   logic        gain_wr_en_q;
   logic [1:0]  color;
@@ -78,6 +82,8 @@ module ir_model (
   logic [23:0] operand_q;
   logic [29:0] product_hi_q;
   logic [29:0] product_lo_q;
+  logic [23:0] product_q;
+  logic [23:0] bias_q;
   logic [23:0] bus_current_q;
   logic [19:0] up_current_q;
   logic [19:0] column_total_q;
@@ -88,8 +94,10 @@ module ir_model (
   logic [29:0] gain_data_q;
 
   // product consumer
-  logic [23:0] bias;
-  logic [36:0] product_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] product_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [24:0] drop_total;
   logic [23:0] drop_sum;
   logic [9:0]  gain_amount;
 
@@ -117,7 +125,7 @@ module ir_model (
       address_q      <= '0;
       previous_row_q <= 1'b0;
     end else if (mode_q == MODE_TOTALS) begin
-      count_q <= count_q + 9'd1;
+      count_q <= count_q + 10'd1;
       if (read_total) begin
         if (row_q == LAST_ROW) begin
           row_q     <= '0;
@@ -128,7 +136,9 @@ module ir_model (
           address_q <= address_q + 9'd17;
         end
       end
-      if (count_q == 9'd511) begin
+      // The spare cycle at the end lets the last load reach the bus
+      // current before the first bus product is issued.
+      if (count_q == TOTALS_END) begin
         mode_q   <= MODE_LADDER;
         row_q    <= BUS_ROW;
         column_q <= '0;
@@ -152,7 +162,7 @@ module ir_model (
           row_q <= LAST_ROW;
         end
       end
-      if ((column_q == END_COLUMN) & (row_q == LAST_ROW) & (phase_q == 2'd2)) begin
+      if ((column_q == END_COLUMN) & (row_q == LAST_ROW) & slot_end) begin
         mode_q <= MODE_IDLE;
       end
     end
@@ -160,7 +170,7 @@ module ir_model (
 
   // Read every zone once for the totals, then in each row slot the zone
   // itself for the walk and the zone beside it for the next column total.
-  assign read_total = (mode_q == MODE_TOTALS) & (count_q < ZONE_WORDS);
+  assign read_total = (mode_q == MODE_TOTALS) & (count_q < {1'b0, ZONE_WORDS});
   assign read_walk  = row_slot & (phase_q == 2'd0);
   assign read_next  = row_slot & (phase_q == 2'd1) & (column_q != 5'd16);
   assign read_use   = {read_walk, read_next | (read_total & (column_q == 5'd0)), read_total};
@@ -170,21 +180,21 @@ module ir_model (
   assign load         = zone_rd_data[24:10];
 
   // choose the next multiplier operation
-  assign color = phase_q[1] ? {phase_q[0], !phase_q[0]} : 2'd0;
+  assign color = {phase_q[1] & phase_q[0], phase_q[1] & !phase_q[0]};
 
   always_comb begin
     op      = OP_NONE;
     coef    = color_coef[color];
     operand = drop_q;
-    if (bus_slot & (phase_q == 2'd1)) begin
+    if (bus_slot & (phase_q == 2'd0)) begin
       op      = OP_BUS;
       coef    = bus_coef[column_q];
       operand = bus_current_q;
-    end else if (row_slot & (phase_q == 2'd1)) begin
+    end else if (row_slot & (phase_q == 2'd0)) begin
       op      = (row_q == LAST_ROW) ? OP_ROW_FIRST : OP_ROW;
       coef    = row_coef[row_q];
       operand = {4'b0000, up_current_q};
-    end else if ((mode_q == MODE_LADDER) & previous_row_q & (phase_q != 2'd1)) begin
+    end else if ((mode_q == MODE_LADDER) & previous_row_q & (phase_q != 2'd0)) begin
       op = op_t'(3'(OP_COLOR0) + {1'b0, color});
     end
   end
@@ -194,17 +204,20 @@ module ir_model (
     if (!rst_n) begin
       read_use_q   <= '0;
       op_q         <= OP_NONE;
+      half_op_q    <= OP_NONE;
       product_op_q <= OP_NONE;
       gain_wr_en_q <= 1'b0;
     end else if (start) begin
       read_use_q   <= '0;
       op_q         <= OP_NONE;
+      half_op_q    <= OP_NONE;
       product_op_q <= OP_NONE;
       gain_wr_en_q <= 1'b0;
     end else begin
       read_use_q   <= {read_use_q[2:1], read_use};
       op_q         <= op;
-      product_op_q <= op_q;
+      half_op_q    <= op_q;
+      product_op_q <= half_op_q;
       gain_wr_en_q <= product_op_q == OP_COLOR2;
     end
   end
@@ -217,33 +230,35 @@ module ir_model (
     .gclk        (datapath_clk)
   );
 
-  // multiply in two halves of the coefficient
+  // join the halves of the product
+  assign product_sum = {product_hi_q, 6'd0} + {6'd0, product_lo_q};
+
+  // Multiply in two halves of the coefficient and join them a cycle later.
+  // Only bits 35 to 12 of the product are kept, because every use shifts
+  // it right by at least 12. The drop that a product extends is ready from
+  // its issue on, so it is taken together with the joined product.
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_q       <= '0;
       operand_q    <= '0;
       product_hi_q <= '0;
       product_lo_q <= '0;
+      product_q    <= '0;
+      bias_q       <= '0;
     end else begin
       coef_q       <= coef;
       operand_q    <= operand;
       product_hi_q <= coef_q[11:6] * operand_q;
       product_lo_q <= coef_q[5:0] * operand_q;
+      product_q    <= product_sum[35:12];
+      bias_q       <= (half_op_q == OP_ROW) ? drop_q : bus_drop_q;
     end
   end
 
-  // add the halves onto the drop they extend, then saturate
-  always_comb begin
-    case (product_op_q)
-      OP_BUS, OP_ROW_FIRST: bias = bus_drop_q;
-      OP_ROW:               bias = drop_q;
-      default:              bias = '0;
-    endcase
-  end
-
-  assign product_sum = {1'b0, bias, 12'd0} + {1'b0, product_hi_q, 6'd0} + {7'd0, product_lo_q};
-  assign drop_sum    = product_sum[36] ? 24'hFF_FFFF : product_sum[35:12];
-  assign gain_amount = (product_sum[36:26] != '0) ? 10'h3FF : product_sum[25:16];
+  // add the product to the drop it extends, then saturate
+  assign drop_total  = {1'b0, bias_q} + {1'b0, product_q};
+  assign drop_sum    = drop_total[24] ? 24'hFF_FFFF : drop_total[23:0];
+  assign gain_amount = (product_q[23:14] != '0) ? 10'h3FF : product_q[13:4];
 
   // currents and drops
   always_ff @(posedge datapath_clk or negedge rst_n) begin
@@ -253,7 +268,7 @@ module ir_model (
       column_total_q <= '0;
       bus_drop_q     <= '0;
       drop_q         <= '0;
-    end else if ((mode_q == MODE_TOTALS) & (count_q == 9'd0)) begin
+    end else if ((mode_q == MODE_TOTALS) & (count_q == 10'd0)) begin
       bus_current_q  <= '0;
       column_total_q <= '0;
       bus_drop_q     <= '0;
