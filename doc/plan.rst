@@ -53,8 +53,13 @@ Clocks and sizes
      - 60, one tile row of 32 lines each
      -
    * - ``GAMMA_SEGMENTS``
-     - 16 planned, 8, 16 or 32 accepted
-     - Must be a power of two, since the segment is the top bits of the code
+     - 8 (16 planned; 8, 16 or 32 accepted)
+     - A power of two, since the segment is the top bits of the code. 8 comes
+       nearest the planned size (runs/, synthesis count)
+   * - Cells
+     - About 64,000 at synthesis (37,000 planned)
+     - The flow's synthesis settings for the 13.333 ns clock map the
+       arithmetic into two-input gates (runs/, synthesis count)
 
 Number formats
 --------------

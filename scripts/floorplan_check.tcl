@@ -353,7 +353,7 @@ if {$is_placed} {
     # Search back through the buffers and the load-enable multiplexer for the macro pin
     set pin {}
     set front [list [$data getNet]]
-    for {set depth 0} {$depth < 6 && $pin eq {} && [llength $front] > 0} {incr depth} {
+    for {set depth 0} {$depth < 24 && $pin eq {} && [llength $front] > 0} {incr depth} {
       set next {}
       foreach net $front {
         set driver [driver_of $net]

@@ -1,0 +1,89 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at ss_100C_1v60 with
+scan flops, clock gates, 5% derate (10% on the SRAMs) and 0.4 ns of setup
+uncertainty. WNS and TNS are the flow's report; hold, overflow and DRC need a
+clock tree and routing, which no run has reached yet. Area is the
+standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - synth-g16
+     - ``ff1cf0a``
+     - synthesis
+     - 73,226
+     - not placed
+     - not placed
+     - not run
+     - not run
+     - not run
+     - 0.503
+     - synthesis-count
+   * - synth-g8
+     - ``ff1cf0a``, ``GAMMA_SEGMENTS`` 8
+     - synthesis
+     - 64,035
+     - not placed
+     - not placed
+     - not run
+     - not run
+     - not run
+     - 0.443
+     - synthesis-count
+   * - synth-g32
+     - ``ff1cf0a``, ``GAMMA_SEGMENTS`` 32
+     - synthesis
+     - 88,437
+     - not placed
+     - not placed
+     - not run
+     - not run
+     - not run
+     - 0.613
+     - synthesis-count
+   * - place-1
+     - ``1c35d70``
+     - detailed placement
+     - 64,519
+     - -2.26
+     - -29.62
+     - not run
+     - not run
+     - not run
+     - 0.443
+     - place-1
+   * - place-2
+     - ``b31930c``
+     - detailed placement
+     - 65,501
+     - -1.91
+     - -92.69
+     - not run
+     - not run
+     - not run
+     - 0.448
+     - place-2
+   * - place-3
+     - ``0aae9ef``
+     - detailed placement
+     - 65,355
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 0.452
+     - place-3
