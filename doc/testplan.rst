@@ -238,9 +238,9 @@ Mutants
 -------
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 more
-in control logic. Its last run before this plan (on the RTL of the commit that
-adds the gamma segment count to the bench) caught 27 of 30 and 19 of 20.
-These survivors are answered by the runs named:
+in control logic. On commit ``0aae9ef`` it caught 29 of 30 and 19 of 20, with
+lines 99.5% and branches 99.4% covered. The survivors of this and earlier
+draws are answered by the runs named:
 
 .. list-table::
    :header-rows: 1

@@ -74,8 +74,19 @@ The floorplan and scan rule check on ``3_place.odb`` passes every rule,
 including DR-7: all 275 SRAM read registers lie within 100 um of their
 ``dout1`` pins. The hook moved 618 wrapper registers into the bands; 40 input
 registers of the IR gain macros were not traced to a macro pin and were left
-where global placement put them. ``signoff run --early`` on ``3_place.odb``
-judges the constraints and taps (recorded in the table of runs).
+where global placement put them. ``signoff run --early`` on ``3_place.odb`` passed
+every check it runs::
+
+    PASS  lock         2 of 2 items passed
+    PASS  placement    2 of 2 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          23 of 23 items passed
+    figures: timed_endpoints=29869 exceptions=10 excepted_endpoints=14900 max_delays_ns=13.333
+
+It notes that the 7,145 scan data inputs have no driver yet, which only an
+early run allows, and that the reset ports are bounded by ``set_max_delay``
+alone.
 
 Not checked here: hold (clocks are ideal before the tree; the flow's fast
 corner shows 0.06 ns of margin on its worst reported hold path), clock tree,

@@ -49,9 +49,9 @@ whole `signoff run` exists yet.
 | Cells | about 37,000 planned | 65,355 at synthesis (64,035 at the sizing run) | runs/synthesis-count.rst |
 | Starting utilization | 45% | 45.5% at floorplan, 48.3% placed | runs/place-3.rst |
 | Outline | about 3:2, long edge west | core 1,563 x 2,345 um | runs/place-3.rst |
-| Pixel and ring port budgets | 8.7 ns and 18 ns at the mean clock arrival | in the SDC; judged by `signoff run --early` | runs/place-3.rst |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 99.1% | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff run --only mutants`, doc/testplan.rst |
+| Pixel and ring port budgets | 8.7 ns and 18 ns at the mean clock arrival | in the SDC; `signoff run --early` on the placed database passes lock, taps, constrained, exceptions and sdc | runs/place-3.rst |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff run --only mutants`, doc/testplan.rst |
 | Static IR drop | within 3% per rail | not run (no routed layout) | open |
 | Layer RC fit, setup margins per stage | within 10% and 0.3 ns | not run | open |
 | Sign-off | SIGNOFF PASS | not signed off | open |
