@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/comp_engine.toml
 
 include flow/flow.mk
 
-.PHONY: lint bench function ci ci-early clean
+.PHONY: lint bench function ci ci-early check-flow-cases clean
 
 # Lint the RTL with the kit cells as black boxes
 lint:
@@ -24,6 +24,10 @@ function:
 # Early sign-off on the globally placed database of ci-flow
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/ci_early
+
+# Flow checks against deliberately broken floorplans and constraints
+check-flow-cases: floorplan
+	ODB=$(FLOW_RESULTS)/2_floorplan.odb TECH_DIR=$(FLOW_TECH) WORK=$(FLOW_BUILD_ABS)/tests tests/flow_check_cases.sh
 
 # Every check that CI runs, with a pass and fail count
 ci:

@@ -29,6 +29,8 @@ foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
   foreach name [lrange $error 1 end] {
     set pin [get_pins -quiet $name]
     if {$pin ne "" && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} continue
+    # A reset synchronizer's first stage is bounded by set_max_delay from the port alone
+    if {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max -group_path_count 1]] > 0} continue
     lappend unconstrained $name
   }
 }

@@ -47,6 +47,7 @@ function_pid=$!
 step flow make ci-flow NUM_CORES="$FLOW_JOBS"
 step floorplan_check make check-floorplan NUM_CORES="$FLOW_JOBS"
 step floorplan_check_cases make check-floorplan-cases NUM_CORES="$FLOW_JOBS"
+step flow_check_cases make check-flow-cases NUM_CORES="$FLOW_JOBS"
 step early make ci-early JOBS="$FLOW_JOBS"
 
 # Collect the function step
