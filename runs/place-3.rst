@@ -88,6 +88,17 @@ It notes that the 7,145 scan data inputs have no driver yet, which only an
 early run allows, and that the reset ports are bounded by ``set_max_delay``
 alone.
 
+The flow's own check after global placement warned (it stops the flow only
+in CI's strict mode)::
+
+    checks: FAIL every endpoint constrained (2)
+    checks:   u_reset.u_rst_pix.stage_q[0]$_DFF_P_/D
+    checks:   u_reset.u_rst_pix_cross.stage_q[0]$_DFF_P_/D
+
+Both are bounded by ``set_max_delay`` from the reset ports, which the check
+did not count. Commit ``615dd4a`` counts an endpoint with a timed max-delay
+path as constrained, and the clean floorplan then passes every flow check.
+
 Not checked here: hold (clocks are ideal before the tree; the flow's fast
 corner shows 0.06 ns of margin on its worst reported hold path), clock tree,
 routing, extraction, power and IR drop. The scan chains are not stitched in

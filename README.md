@@ -72,7 +72,7 @@ whole `signoff run` exists yet.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, synthesis to global placement with the flow's own checks, the floorplan and scan rule check and its broken cases, and `signoff run --early` on the placed database; prints `ci: N passed, N failed` |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, synthesis to global placement with the flow's own checks, the floorplan and scan rule check and the flow checks with their broken cases, and `signoff run --early` on the placed database; prints `ci: N passed, N failed` |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan and placement, one database per step under `build/flow` |
 | `make check-place` | the floorplan and scan rule check on the placed database |
