@@ -70,7 +70,8 @@ module comp_engine_model #(
   localparam int IR_OVERRUN   = 4;
 
   localparam longint DROP_LIMIT       = (64'd1 << 24) - 1;
-  localparam int     MAP_ANSWER_DELAY = 5;
+  localparam int     REGISTER_ANSWER_DELAY = 1;
+  localparam int     MAP_ANSWER_DELAY      = 5;
 
   assign scan_out = 8'h00;
 
@@ -620,9 +621,9 @@ module comp_engine_model #(
   logic        pclk_alive;
   logic [7:0]  pclk_answer_status;
   logic [31:0] pclk_answer_data;
-  logic [2:0]  map_wait;
-  logic [7:0]  map_hold_status;
-  logic [31:0] map_hold_data;
+  logic [2:0]  answer_wait;
+  logic [7:0]  answer_hold_status;
+  logic [31:0] answer_hold_data;
 
   // ring side of the crossing
   logic        request_toggle;
@@ -663,7 +664,7 @@ module comp_engine_model #(
       new_errors = '0;
 
       // decide the access with the state after X
-      // A refused map access issues no memory request, so it is answered at X + 1 like a register.
+      // A refused map access issues no memory request, so it is answered at X + 2 like a register.
       if (take_pending) begin
         address       = int'(take_address);
         answer_status = access_status(address, take_write, take_data);
@@ -725,9 +726,9 @@ module comp_engine_model #(
       pclk_alive         <= 1'b0;
       pclk_answer_status <= '0;
       pclk_answer_data   <= '0;
-      map_wait           <= '0;
-      map_hold_status    <= '0;
-      map_hold_data      <= '0;
+      answer_wait        <= '0;
+      answer_hold_status <= '0;
+      answer_hold_data   <= '0;
     end else begin
       request_sync <= {request_sync[1:0], request_toggle};
       pclk_alive   <= 1'b1;
@@ -741,22 +742,17 @@ module comp_engine_model #(
         take_data    <= held_data;
       end
 
-      if (answer_now) begin
-        pclk_ack_toggle    <= request_seen;
-        pclk_answer_status <= answer_status;
-        pclk_answer_data   <= answer_data;
-      end
-
-      if (map_started) begin
-        map_wait        <= 3'(MAP_ANSWER_DELAY);
-        map_hold_status <= answer_status;
-        map_hold_data   <= answer_data;
-      end else if (map_wait != 0) begin
-        map_wait <= map_wait - 1;
-        if (map_wait == 1) begin
+      // hold the answer taken at X + 1
+      if (answer_now || map_started) begin
+        answer_wait        <= 3'(map_started ? MAP_ANSWER_DELAY : REGISTER_ANSWER_DELAY);
+        answer_hold_status <= answer_status;
+        answer_hold_data   <= answer_data;
+      end else if (answer_wait != 0) begin
+        answer_wait <= answer_wait - 1;
+        if (answer_wait == 1) begin
           pclk_ack_toggle    <= request_seen;
-          pclk_answer_status <= map_hold_status;
-          pclk_answer_data   <= map_hold_data;
+          pclk_answer_status <= answer_hold_status;
+          pclk_answer_data   <= answer_hold_data;
         end
       end
     end
@@ -775,9 +771,9 @@ module comp_engine_model #(
       pclk_alive         <= 1'b0;
       pclk_answer_status <= '0;
       pclk_answer_data   <= '0;
-      map_wait           <= '0;
-      map_hold_status    <= '0;
-      map_hold_data      <= '0;
+      answer_wait        <= '0;
+      answer_hold_status <= '0;
+      answer_hold_data   <= '0;
     end
   end
 
