@@ -6,7 +6,8 @@ SIGNOFF_CONFIG ?= signoff/comp_engine.toml
 
 include flow/flow.mk
 
-.PHONY: lint bench function ci ci-early check-flow-cases clean
+.PHONY: lint bench function ci ci-early check-flow-cases views signoff clean \
+	own-scan-shift own-reset-sim own-clock-tree own-utilization own-stage-margins own-rc-fit
 
 # Lint the RTL with the kit cells as black boxes
 lint:
@@ -32,6 +33,59 @@ check-flow-cases: floorplan
 # Every check that CI runs, with a pass and fail count
 ci:
 	scripts/ci.sh
+
+# Hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and constraints
+# Each Liberty view is written in a session of its own, because with both corners loaded the
+# fast view takes the slow corner's clock-to-output.
+VIEWS = build/views
+views: finish
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/comp_engine.gds
+	cp $(FLOW_RESULTS)/comp_engine.lef $(VIEWS)/comp_engine.lef
+	cp $(FLOW_RESULTS)/comp_engine_slow.lib $(VIEWS)/comp_engine_ss_100C_1v60.lib
+	cp $(FLOW_RESULTS)/comp_engine_fast.lib $(VIEWS)/comp_engine_ff_n40C_1v95.lib
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/comp_engine.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/comp_engine.spef
+	cp constraints/comp_engine.sdc $(VIEWS)/comp_engine.sdc
+	ls -l $(VIEWS)
+
+# Project checks that the sign-off command does not make (scripts/own_checks.sh runs them all)
+OWN = build/own
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+
+own-scan-shift: finish
+	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v
+
+own-reset-sim:
+	scripts/reset_sim.sh
+
+own-clock-tree: finish
+	mkdir -p $(OWN)
+	status=0; for corner in slow fast; do \
+	  ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=$$corner REPORT=$(OWN)/clock_tree_$$corner.txt \
+	    openroad -no_init -threads 4 -exit scripts/clock_tree.tcl || status=1; \
+	done; exit $$status
+
+own-utilization: utilization
+
+own-stage-margins: finish
+	mkdir -p $(OWN)/stages
+	for stage in place cts grt final; do \
+	  spef=; [ $$stage = final ] && spef=$(FINAL_SPEF); \
+	  STAGE=$$stage OUT=$(OWN)/stages/$$stage.slack SPEF=$$spef \
+	    openroad -no_init -threads 4 -exit scripts/stage_margins.tcl || exit 1; \
+	done
+	python3 scripts/stage_margins.py --slacks $(OWN)/stages --margins flow/stage_margins.tcl
+
+# Whole sign-off: the layout, the views, the sign-off command and the project's own checks
+signoff: views
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/comp_engine; \
+	status=$$?; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -107,8 +107,16 @@ set_output_delay {*}$ring_outside -min 0.0 [sdc_ports {scan_out[7]}]
 
 # Test controls
 set test_controls [sdc_ports {scan_en test_mode}]
-set_input_delay {*}$pclk_outside -max [expr {0.5 * $pclk_period}] $test_controls
-set_input_delay {*}$pclk_outside -min 0.0 $test_controls
+if {$signoff_read} {
+  set_input_delay {*}$pclk_outside -max [expr {0.5 * $pclk_period}] $test_controls
+  set_input_delay {*}$pclk_outside -min 0.0 $test_controls
+} else {
+  # The flow times the test controls from the port edge itself: referred to the mean clock
+  # arrival, their half-period input delay would leave the fanout trees to every flop and
+  # clock gate less than the clock's insertion delay.
+  set_input_delay -clock pclk -max 0.0 $test_controls
+  set_input_delay -clock pclk -min 0.0 $test_controls
+}
 if {$mode eq "shift"} {
   set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_clk_period}] -add_delay $test_controls
   set_input_delay {*}$ring_outside -min 0.0 -add_delay $test_controls

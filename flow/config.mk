@@ -33,15 +33,8 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
-export SCAN_STITCH ?= 0
+export SCAN_STITCH ?= 1
 export FLOW_STRICT ?= 0
 
-# Clock tree
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.15
-export TECH_HOLD_CELLS
-
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -41,10 +41,12 @@ FLOW_HOOKS_FLOORPLAN = $(addprefix $(FLOW_ROOT)/flow/,geometry.tcl patterns.tcl 
 	macros.tcl tapcell.tcl pdn.tcl routing_layers.tcl)
 FLOW_HOOKS_PLACE = $(addprefix $(FLOW_ROOT)/flow/,global_place.tcl band_registers.tcl stitch.tcl checks.tcl padding.tcl \
 	detail_place_post.tcl)
-SCAN_STITCH ?= 0
+FLOW_HOOKS_CTS = $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_gates.tcl post_cts.tcl clock_pins.tcl sram_clock.tcl port_registers.tcl padding.tcl)
+FLOW_HOOKS_GRT = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl post_global_route.tcl routing_layers.tcl padding.tcl)
+SCAN_STITCH ?= 1
 FLOW_SETTINGS = SCAN_STITCH=$(SCAN_STITCH)
 
-.PHONY: synth floorplan place check-floorplan check-place check-floorplan-cases utilization early ci-flow \
+.PHONY: synth floorplan place cts grt route finish check-floorplan check-place check-floorplan-cases utilization early ci-flow \
 	flow-tech clean-flow FORCE
 
 # Content keys: a stage reruns when its inputs' content changes
@@ -63,6 +65,21 @@ $(FLOW_KEYS)/floorplan.key: $(FLOW_KEYS)/synth.key FORCE
 $(FLOW_KEYS)/place.key: $(FLOW_KEYS)/floorplan.key FORCE
 	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/floorplan.key \
 		--files $(FLOW_CONFIG) $(FLOW_HOOKS_PLACE) --text "$(FLOW_SETTINGS)"
+
+$(FLOW_KEYS)/cts.key: $(FLOW_KEYS)/place.key FORCE
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/place.key \
+		--files $(FLOW_ROOT)/flow/cts.mk $(FLOW_ROOT)/constraints/comp_engine.sdc $(FLOW_HOOKS_CTS)
+
+$(FLOW_KEYS)/grt.key: $(FLOW_KEYS)/cts.key FORCE
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/cts.key \
+		--files $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS_GRT)
+
+$(FLOW_KEYS)/route.key: $(FLOW_KEYS)/grt.key FORCE
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/grt.key \
+		--files $(FLOW_ROOT)/flow/route.mk
+
+$(FLOW_KEYS)/finish.key: $(FLOW_KEYS)/route.key FORCE
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/route.key --files $(FLOW_ROOT)/flow/route.mk
 
 # Technology files from the installed kit
 $(FLOW_TECH)/tech.mk: $(FLOW_KEYS)/tech.key
@@ -87,9 +104,31 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_KEYS)/place.key | $(FLOW_RESULTS)/2_floorpla
 	$(ORFS) clean_place
 	$(ORFS) do-place
 
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_KEYS)/cts.key | $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) clean_cts clean_route clean_finish
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) clean_route clean_finish
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/finish.key | $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.gds
 
 # Project rule checks
 utilization: floorplan

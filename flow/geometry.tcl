@@ -5,8 +5,8 @@ namespace eval floorplan {
   variable aspect_ratio 1.5
   variable die_margin 10.0
   variable halo 2.0
-  variable data_channel 60.0
-  variable side_channel 25.0
+  variable data_channel 80.0
+  variable side_channel 100.0
   variable band_depth 15.0
   variable min_edge_region 30.0
   variable min_west_strip 150.0

@@ -1,0 +1,83 @@
+# Clock gate split
+
+# A gate that clocks hundreds of registers needs a deep subtree of its own, which leaves its
+# registers late against the ungated ones and the gate's clock pin early against the logic
+# that drives its enable. Split each gate into copies that share its enable and test enable,
+# one for each placed group of at most gate_group_size registers, so that every gated
+# register sits one cell below the gate's clock pin.
+set gate_group_size 16
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+
+# Split a list of instances along its longer side until each group is small enough
+proc split_groups {insts limit} {
+  if {[llength $insts] <= $limit} { return [list $insts] }
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach inst $insts { lappend keyed [list [lindex [$inst getLocation] $axis] $inst] }
+  set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set split 0
+set added 0
+foreach gate [$block getInsts] {
+  if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] <= $gate_group_size} continue
+
+  set sink_of {}
+  foreach iterm $sinks { dict set sink_of [$iterm getInst] $iterm }
+  set insts [dict keys $sink_of]
+  set groups [split_groups $insts $gate_group_size]
+  set name [$gate getName]
+
+  # Keep the first group on the original gate, upsized; give every other group a copy
+  $gate swapMaster $gate_master
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block $gate_master "${name}_split_$index"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_split_$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+
+    # Move the group's clock pins and place the copy at the group's centre
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+      set iterm [dict get $sink_of $inst]
+      $iterm disconnect
+      $iterm connect $net
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr added
+  }
+  incr split
+}
+global_connect
+detailed_placement
+puts "clock_gates: $split gates split into $added more copies of at most $gate_group_size registers each"

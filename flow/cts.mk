@@ -1,0 +1,20 @@
+# Clock tree settings
+
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Tree buffers
+# clkbuf_16 and clkbuf_8 only: at ss_100C_1v60 the smaller clock buffers are slow into the
+# trunk wires and leave the clock pins with slow edges. Clusters of 20 registers within 60 um
+# keep each leaf buffer's load near 50 fF. The clock gates are split before the tree is
+# built (clock_gates.tcl), so the tree builder's balancing of gated against free registers
+# needs only one cell level. Double-spaced wiring is kept to the root net, because on every
+# clock net it crowded the channels between the SRAMs (run grt-1).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+	-sink_clustering_size 20 -sink_clustering_max_diameter 60 -apply_ndr root_only
+
+# Repair in POST_CTS_TCL, after the constraints are read against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.15
+export TECH_HOLD_CELLS

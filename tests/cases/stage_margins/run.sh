@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Stage margins with too small a margin and without a stage database
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+case_dir=$root/tests/cases/stage_margins
+work=${WORK:-$root/build/tests}
+mkdir -p "$work"
+passed=0
+failed=0
+
+# Compare the test slacks with one margins file and check the exit code
+compare() {
+  local name="$1" want_exit="$2" want_line="$3"
+  python3 "$root/scripts/stage_margins.py" --slacks "$case_dir/slacks" --margins "$case_dir/$name.tcl" \
+    > "$work/stage_margins_$name.log" 2>&1
+  local status=$?
+  echo "stage_margins case: $name, exit $status (expecting $want_exit)"
+  grep -E "^stage_margins: (FAIL|PASS|ERROR)" "$work/stage_margins_$name.log" | sed 's/^/  /'
+  if [ "$status" -eq "$want_exit" ] && grep -qF "$want_line" "$work/stage_margins_$name.log"; then
+    passed=$((passed + 1))
+  else
+    echo "stage_margins case: $name did not end as expected (see $work/stage_margins_$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+compare margins_enough 0 "stage_margins: PASS"
+compare margins_small 1 "stage_margins: FAIL 1 endpoints meet the place margin of 0.150 ns"
+
+# Ask for the slacks of a stage whose database does not exist
+missing=$work/no_such_stage/5_1_grt.odb
+STAGE=grt ODB=$missing OUT=$work/stage_margins_missing.slack \
+  openroad -no_init -threads 4 -exit "$root/scripts/stage_margins.tcl" > "$work/stage_margins_missing.log" 2>&1
+status=$?
+echo "stage_margins case: missing database, exit $status (expecting 1)"
+grep -E "^stage_margins: (ERROR|wrote)" "$work/stage_margins_missing.log" | sed 's/^/  /'
+if [ $status -eq 1 ] && grep -qF "stage_margins: ERROR no file $missing" "$work/stage_margins_missing.log" \
+  && [ ! -e "$work/stage_margins_missing.slack" ]; then
+  passed=$((passed + 1))
+else
+  echo "stage_margins case: missing database did not end as expected (see $work/stage_margins_missing.log)"
+  failed=$((failed + 1))
+fi
+
+echo "stage_margins case: $passed passed, $failed failed"
+[ $failed -eq 0 ]
