@@ -544,6 +544,31 @@ Every flip-flop is a scan flop in 8 chains: chains 0 to 6 on pclk and chain 7
 on ring_clk, so no chain crosses a clock domain and no lockup latch is needed.
 No chain ends on the first stage of a synchronizer.
 
+Clock trees
+-----------
+
+Each clock port drives a ``clkbuf_16`` placed just inside its pin, so that
+the port's own driver sees a short wire. The trees below it are built from
+``clkbuf_16`` and ``clkbuf_8`` only, with leaf clusters of at most 20
+registers within 60 um. Before the tree is built, every clock gate that
+clocks more than 16 registers is split into copies that share its enable and
+test enable, one for each placed group of 16 registers, so that a gated
+register is one cell below its gate and the tree builder balances gated and
+free registers with little added delay. Only the root net keeps double
+spacing.
+
+The SRAM clock pins are taken off pclk while the tree is built, and each is
+then driven by its own ``clkbuf_8`` beside the pin, fed from the same net as
+the nearest leaf buffer, so that the macros are clocked at the registers'
+depth rather than on a tree of their own.
+
+Port budgets count from the mean clock arrival at the registers, so the
+pixel port registers must lie within 300 ps of that mean at every corner.
+They sit by the west edge, near the pin, and arrive early: after the tree is
+built, each early group is moved behind one more ``clkbuf_4`` on its leaf
+net. The constraints are then read again against the built tree and timing
+is repaired.
+
 Floorplan
 ---------
 
@@ -576,7 +601,11 @@ core of about 1,650 x 2,475 um, 3:2 with the long edge west toward TCON.
      - ``u_irgain_b``
 
 Every macro edge carries pins, so each macro has a channel on all four sides,
-about 60 um where data edges face and 25 um at side edges. A band of
+80 um where data edges face and 100 um between the two columns. The SRAM
+views obstruct met1 to met4 over the whole macro, so every route between the
+logic areas passes through these channels. The first global route (run
+grt-1) overflowed with 60 um and 25 um. The SRAM stack then sets the core
+height, so utilization at the floorplan falls below the starting 45%. A band of
 standard-cell rows with taps, about 15 um deep, runs along every data edge
 inside the channel and holds the wrapper registers and buffers, because an
 SRAM output drives at most 27.6 fF (about 120 um of met3). The middle of each

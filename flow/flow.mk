@@ -46,7 +46,7 @@ FLOW_HOOKS_GRT = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl post_global_rou
 SCAN_STITCH ?= 1
 FLOW_SETTINGS = SCAN_STITCH=$(SCAN_STITCH)
 
-.PHONY: synth floorplan place cts grt route finish check-floorplan check-place check-floorplan-cases utilization early ci-flow \
+.PHONY: synth floorplan place cts grt route finish check-floorplan check-stitched check-stitched-cases check-place check-floorplan-cases utilization early ci-flow \
 	flow-tech clean-flow FORCE
 
 # Content keys: a stage reruns when its inputs' content changes
@@ -141,6 +141,16 @@ check-floorplan: floorplan
 check-place: place
 	ODB=$(FLOW_RESULTS)/3_place.odb FLOW_DIR=$(FLOW_ROOT)/flow TECH_DIR=$(FLOW_TECH) \
 		$(OPENROAD) $(FLOW_ROOT)/scripts/floorplan_check.tcl
+
+# Chain rules on the globally placed database of ci-flow, where the chains are stitched
+check-stitched:
+	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb GLOBAL_PLACEMENT=1 FLOW_DIR=$(FLOW_ROOT)/flow TECH_DIR=$(FLOW_TECH) \
+		$(OPENROAD) $(FLOW_ROOT)/scripts/floorplan_check.tcl
+
+# Chain rule against a cut chain in the globally placed database
+check-stitched-cases:
+	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb GLOBAL_PLACEMENT=1 CASES='stitched_*' TECH_DIR=$(FLOW_TECH) \
+		WORK=$(FLOW_BUILD_ABS)/tests $(FLOW_ROOT)/tests/floorplan_check_cases.sh
 
 # Floorplan check against broken copies of the floorplan
 check-floorplan-cases: floorplan

@@ -46,9 +46,13 @@ function_pid=$!
 # Run the flow to global placement and the checks on it
 step flow make ci-flow NUM_CORES="$FLOW_JOBS"
 step floorplan_check make check-floorplan NUM_CORES="$FLOW_JOBS"
+step stitched_check make check-stitched NUM_CORES="$FLOW_JOBS"
+step stitched_check_cases make check-stitched-cases NUM_CORES="$FLOW_JOBS"
 step floorplan_check_cases make check-floorplan-cases NUM_CORES="$FLOW_JOBS"
 step flow_check_cases make check-flow-cases NUM_CORES="$FLOW_JOBS"
 step early make ci-early JOBS="$FLOW_JOBS"
+step reset_sim scripts/reset_sim.sh
+step reset_sim_cases tests/cases/reset_sim/run.sh
 
 # Collect the function step
 wait "$function_pid"

@@ -158,8 +158,14 @@ foreach inst $cells {
     }
   }
 }
-rule "no cell inside a macro halo" $halo_problems
-rule "routing-only channels hold only buffers, inverters and taps" $channel_problems
+if {[info exists ::env(GLOBAL_PLACEMENT)] && $::env(GLOBAL_PLACEMENT)} {
+  # Global placement leaves cells overlapping until legalization moves them out
+  puts "NOTE global placement: halo and channel rules apply after legalization\
+    ([llength $halo_problems] and [llength $channel_problems] cells now)"
+} else {
+  rule "no cell inside a macro halo" $halo_problems
+  rule "routing-only channels hold only buffers, inverters and taps" $channel_problems
+}
 
 # Pins
 proc bterm_box {bterm} {

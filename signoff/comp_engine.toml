@@ -1,5 +1,6 @@
 include = "signoff/comp_engine.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/results/sky130hd/comp_engine/base/1_2_yosys.v"

@@ -3,20 +3,22 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-base=${ODB:-$root/build/flow/results/sky130hd/comp_engine/base/2_floorplan.odb}
+results=$root/build/flow/results/sky130hd/comp_engine/base
+base=${ODB:-$results/2_floorplan.odb}
+cases=${CASES:-floorplan_*}
 export FLOW_DIR=$root/flow
 export TECH_DIR=${TECH_DIR:-$root/build/flow/tech}
 work=${WORK:-$root/build/flow/tests}
 mkdir -p "$work"
 
 if [ ! -f "$base" ]; then
-  echo "floorplan_check_cases: no floorplan database $base (run make floorplan first)"
+  echo "floorplan_check_cases: no database $base"
   exit 1
 fi
 
 passed=0
 failed=0
-for case_dir in "$root"/tests/cases/floorplan_*/; do
+for case_dir in "$root"/tests/cases/$cases/; do
   name=$(basename "$case_dir")
   expected=$(cat "$case_dir/expect.txt")
   echo "case $name: expecting '$expected'"
