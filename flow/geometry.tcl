@@ -2,14 +2,14 @@
 
 namespace eval floorplan {
   variable target_utilization 0.45
-  variable aspect_ratio 1.5
+  variable aspect_ratio 1.4
   variable die_margin 10.0
   variable halo 2.0
   variable data_channel 80.0
   variable side_channel 100.0
   variable band_depth 15.0
   variable min_edge_region 30.0
-  variable min_west_strip 150.0
+  variable min_west_strip 250.0
   variable tap_distance 14.0
 
   # Top edges on 6.9k + 0.8 routed cleanly on sky130hd; 2.5 and 3.6 above a grid line overflowed.

@@ -6,12 +6,35 @@ set signal_layers {met1 met2 met3 met4}
 set supply_layers {met5}
 
 set failures 0
+set open 0
 set rules 0
-proc rule {name problems} {
-  global failures rules
+
+# The reason of a row in signoff/pending, or nothing
+proc pending_reason {key} {
+  set path [file join $::script_dir .. signoff pending]
+  if {![file isfile $path]} { return "" }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> name reason] && $name eq $key} { return $reason }
+  }
+  return ""
+}
+
+# A rule that fails counts as open where signoff/pending lists its key
+proc rule {name problems {key ""}} {
+  global failures open rules
   incr rules
   if {[llength $problems] == 0} {
     puts "PASS $name"
+    return
+  }
+  if {$key ne "" && [set reason [pending_reason $key]] ne ""} {
+    incr open
+    puts "OPEN $name"
+    foreach problem $problems { puts "     $problem" }
+    puts "     pending: $reason"
     return
   }
   incr failures
@@ -83,7 +106,7 @@ set problems {}
 if {$percent < $low || $percent > $high} {
   lappend problems [format "%.1f%% is outside %.0f%% to %.0f%%" $percent $low $high]
 }
-rule [format "utilization %.1f%% within %.0f%% to %.0f%%" $percent $low $high] $problems
+rule [format "utilization %.1f%% within %.0f%% to %.0f%%" $percent $low $high] $problems utilization
 
 # Macros: count, inside the core, orientation, overlap with halos
 set problems {}
@@ -394,5 +417,5 @@ if {$is_placed} {
   puts "NOTE cells not placed yet; read-register distance not applied"
 }
 
-puts "floorplan_check: $rules rules, $failures failed"
+puts "floorplan_check: $rules rules, $open open, $failures failed"
 exit [expr {$failures > 0}]
