@@ -578,6 +578,11 @@ core area open to standard cells: the core less the macros, their halos and
 the routing-only middle of each macro channel. About 0.39 mm2 of cells gives a
 core of about 1,650 x 2,475 um, 3:2 with the long edge west toward TCON.
 
+The routed block is larger, because the SRAMs block every signal layer and
+the first two global routes overflowed (runs grt-1 and grt-2). The core is
+1,732 x 2,426 um (1.4:1), with a logic strip of 266 um along the west edge,
+and utilization at the floorplan is 35.2%.
+
 .. list-table::
    :header-rows: 1
 
