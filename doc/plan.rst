@@ -660,3 +660,12 @@ every port of the RTL with the model in every cycle. Its workload run drives
 full frames with compensation, aging and the IR model enabled, and prints
 ``FIGURE throughput_mpix_s`` (pixels sent per second of active video) and
 ``FIGURE latency_cycles`` (edges from input sample to output sample).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0aae9ef``: ``rtl/`` and ``design.json`` are
+unchanged from that commit on, and the first pass through clock tree,
+routing and sign-off called for no RTL change. From here an RTL change needs
+a reason from a report, a review finding or a failing test, and is named
+with that reason in its commit and in runs/.
