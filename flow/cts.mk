@@ -8,11 +8,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # trunk wires and leave the clock pins with slow edges. Clusters of 20 registers within 60 um
 # keep each leaf buffer's load near 50 fF. The clock gates are split before the tree is
 # built (clock_gates.tcl), so the tree builder's balancing of gated against free registers
-# needs only one cell level. Double-spaced wiring is kept to the root net, because on every
-# clock net it crowded the channels between the SRAMs (run grt-1).
+# needs only one cell level. The clock nets get no double-spaced wiring: it crowded the
+# channels between the SRAMs (run grt-1), and with overflow left the global router takes it
+# off one net per round of ten iterations (run grt-3).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-	-sink_clustering_size 20 -sink_clustering_max_diameter 60 -apply_ndr root_only
+	-sink_clustering_size 20 -sink_clustering_max_diameter 60 -apply_ndr none
 
 # Repair in POST_CTS_TCL, after the constraints are read against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -9,3 +9,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Metal fill from the platform's density rules
 export USE_FILL = 1
+
+# Global route
+# This pass accepts the remaining overflow, so that detailed routing, the GDS and sign-off
+# show where the layout stands (run grt-3); the signoff routing check still counts every miss.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Detailed route, bounded while global routing still overflows
+export DETAILED_ROUTE_END_ITERATION = 15
