@@ -1,6 +1,6 @@
 # comp_engine physical flow
 
-comp_engine is built flat on sky130hd with OpenROAD-flow-scripts (ORFS). Nine SRAMs stand in two columns against the east edge of a 3:2 core, and the standard cells fill a strip along the west edge, the empty slot of row 3 and bands along every SRAM data edge. This guide covers the flow from synthesis to a placed database and the project's own checks.
+comp_engine is built flat on sky130hd with OpenROAD-flow-scripts (ORFS). Nine SRAMs stand in two columns against the east edge of a 1.4:1 core, and the standard cells fill a strip along the west edge, the empty slot of row 3 and bands along every SRAM data edge. This guide covers the flow from synthesis to GDS and the project's own checks.
 
 ## Running the flow
 
@@ -10,17 +10,22 @@ The top Makefile includes `flow/flow.mk`. Each target builds what it needs first
 | --- | --- |
 | `make synth` | flat netlist, `1_synth.odb` |
 | `make floorplan` | core, pins, SRAMs, blockages, taps, scan flops and power grid, `2_floorplan.odb` |
-| `make place` | global placement, repair and detailed placement, `3_place.odb` |
+| `make place` | global placement, scan stitching, repair and detailed placement, `3_place.odb` |
+| `make cts` | clock gates split, clock trees, SRAM clock pins, port registers, repair, `4_cts.odb` |
+| `make grt` | global route, repair and antenna diodes, `5_1_grt.odb` |
+| `make route` | detailed route and filler cells, `5_route.odb` |
+| `make finish` | metal fill, final report with OpenRCX extraction (`6_final.spef`), `6_final.odb`, `6_final.gds` |
 | `make check-floorplan` | floorplan and scan rule check on `2_floorplan.odb` |
 | `make check-place` | the same check on `3_place.odb`, with the read-register rule |
 | `make check-floorplan-cases` | the rule check run against deliberately broken floorplans |
 | `make utilization` | utilization of `2_floorplan.odb` |
 | `make early` | `signoff run signoff/comp_engine.toml --early` on `3_place.odb` |
 | `make ci-flow` | synthesis to global placement, stopping on the flow's checks |
+| `make check-stitched` | the chain rules on the globally placed database of `ci-flow` |
 
-Results go to `build/flow/results/sky130hd/comp_engine/base`, one database for each step (`2_1_floorplan.odb` to `3_5_place_dp.odb`). You can set `FLOW_BUILD` for another build folder, `DESIGN_JSON` for another design file and `NUM_CORES` for the thread count (8 by default). `SCAN_STITCH=1` stitches the scan chains after global placement.
+Results go to `build/flow/results/sky130hd/comp_engine/base`, one database for each step (`2_1_floorplan.odb` to `3_5_place_dp.odb`). You can set `FLOW_BUILD` for another build folder, `DESIGN_JSON` for another design file and `NUM_CORES` for the thread count (8 by default). `SCAN_STITCH=0` leaves the scan chains unstitched.
 
-A stage reruns only when the content of its inputs changes. `flow/stamp.py` keeps a key for each stage in `build/flow/keys`, made from the stage's files, its settings and the key of the stage before it. Synthesis depends on `design.json`, the RTL it lists and `flow/synth.mk`. The floorplan depends on `flow/config.mk`, the SDC and the floorplan hooks. An SDC edit therefore reruns the floorplan and placement, but not Yosys.
+A stage reruns only when the content of its inputs changes. `flow/stamp.py` keeps a key for each stage in `build/flow/keys`, made from the stage's files, its settings and the key of the stage before it. Synthesis depends on `design.json`, the RTL it lists and `flow/synth.mk`. The floorplan depends on `flow/config.mk`, the SDC and the floorplan hooks. An SDC edit therefore reruns the floorplan and the later stages, but not Yosys. The clock tree depends on `flow/cts.mk`, the SDC and its hooks, and the routing stages on `flow/route.mk` and theirs.
 
 ## Technology files
 
@@ -55,21 +60,21 @@ The sizes follow from the macros and the channels:
 
 | Quantity | Value |
 | --- | --- |
-| data channel between facing data edges | 60 um, snapped so that each top edge lies 0.8 um above a multiple of 6.9 um |
-| side channel between the columns | 25 um |
+| data channel between facing data edges | 80 um, snapped so that each top edge lies 0.8 um above a multiple of 6.9 um |
+| side channel between the columns | 100 um |
 | halo around each SRAM | 2 um |
 | standard-cell band along each data edge | 15 um |
-| routing-only middle of a data channel | 60 - 2 x (2 + 15) = 26 um |
-| east column stack | 3 x 416.54 + 2 x 397.5 + 4 x 60 = 2284.6 um |
+| routing-only middle of a data channel | 80 - 2 x (2 + 15) = 46 um |
+| east column stack | 3 x 416.54 + 2 x 397.5 + 4 x 80 = 2364.6 um |
 | north and south edge regions | at least 30 um each |
-| west strip | at least 150 um |
-| smallest core | 1563.1 x 2344.6 um (height 2284.6 + 2 x 30, width = height / 1.5) |
+| west strip | at least 250 um |
+| core | 1731.9 x 2426.2 um (height from the stack, width from the west strip, the columns and the side channel) |
 
 The routing-only middles and the side channels are soft placement blockages on whole rows, so that the placer leaves them free and repair buffers can still go there. Global placement still leaves a few cells in them, so `flow/detail_place_post.tcl` legalizes once more with a hard blockage over each soft one and then removes the hard ones. The SRAMs stand flush with the east edge of the core, because rows narrower than 14 um get no taps.
 
 After global placement, `flow/band_registers.tcl` moves each wrapper register (read data and macro inputs) next to the SRAM pin that it reads or drives, just outside the halo, and detailed placement legalizes it into the band. An SRAM output drives only about 27.6 fF, about 120 um of met3. Region constraints for the bands made global placement diverge (GPL-0307), so they are not used.
 
-Utilization is the standard-cell area, taps included, over the core area open to standard cells. The open area is the rows left after cutting around each SRAM and its halo, less the routing-only blockages. `flow/floorplan.tcl` sums the synthesized cell area with every flop at its scan twin's size, and grows the core from the smallest one until the utilization reaches 45%. Taps take about 1.7% of the rows. When the cells need less than the smallest core offers, the arrangement sets the core and the flow prints a warning. The smallest core opens about 1.13 mm2, so the core grows only above about 0.49 mm2 of cells.
+Utilization is the standard-cell area, taps included, over the core area open to standard cells. The open area is the rows left after cutting around each SRAM and its halo, less the routing-only blockages. `flow/floorplan.tcl` sums the synthesized cell area with every flop at its scan twin's size, and grows the core from the smallest one until the utilization reaches 45%. Taps take about 1.7% of the rows. When the cells need less than the smallest core offers, the arrangement sets the core and the flow prints a warning. That is the case now: the channels and the west strip were widened after two global routes overflowed (runs/grt-1.rst, runs/grt-2.rst), and utilization at the floorplan is 35.2%.
 
 The pixel pins stand on the west edge beside row 3 on met3, lane by lane, with each lane's ten input bits next to its ten output bits. The ring and scan pins stand on met2 along the south edge of the west strip.
 
@@ -79,7 +84,7 @@ The power grid has met1 rails, met4 straps every 27.14 um and met5 straps 3.2 um
 
 `flow/scan.tcl` replaces every flop with its scan twin under the same name after the floorplan, with its scan enable on `scan_en`. The scan data inputs stay open until the chains are stitched. The swap removes the old flop pins, so the script drops the exceptions that name register pins first and reads the SDC again afterwards. It stops if any exception has lost all of its objects, because such an exception would cover every path.
 
-`flow/stitch.tcl` stitches eight chains by location after global placement when `SCAN_STITCH=1`: chains 0 to 6 on pclk and chain 7 on ring_clk. It never ends a chain on a synchronizer's first stage.
+`flow/stitch.tcl` stitches eight chains by location after global placement: chains 0 to 6 on pclk and chain 7 on ring_clk, in rows of 20 um taken in alternating directions. It never ends a chain on a synchronizer's first stage. `scripts/scan_shift.sh` flushes patterns through every chain of a netlist in Icarus with the kit's cell models.
 
 ## Names the RTL must match
 
@@ -106,3 +111,15 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 `flow/checks.tcl` runs after global placement and reports four rules: every query in the SDC matches the netlist, every endpoint is constrained, every SRAM is fixed inside the core with a legal orientation and no overlap, and every supply pin is on VDD or VSS with a connected grid. With `FLOW_STRICT=1`, as `make ci-flow` sets it, a failed rule stops the flow.
 
 `scripts/floorplan_check.tcl` prints PASS or FAIL for each floorplan and scan rule and exits non-zero on any failure or when it can't run. `tests/floorplan_check_cases.sh` breaks a copy of the floorplan for each case under `tests/cases/floorplan_*` (an SRAM turned by 90 degrees, a pixel pin on the east edge) and expects the check to fail on the named rule.
+
+## Clock trees
+
+`flow/cts.tcl` runs before the tree builder. It splits every clock gate with more than 16 registers into copies of `sdlclkp_4` that share its enable and test enable, one for each placed group of 16 registers (`flow/clock_gates.tcl`), and takes the SRAM clock pins off pclk. The tree builder uses `clkbuf_8` and `clkbuf_16` with clusters of 20 registers within 60 um (`flow/cts.mk`).
+
+`flow/post_cts.tcl` then puts a `clkbuf_16` just inside each clock pin (`flow/clock_pins.tcl`), drives each SRAM clock pin from its own `clkbuf_8` fed beside the nearest leaf buffer (`flow/sram_clock.tcl`), reads the SDC again with `::clock_tree_built` set, moves early pixel port registers behind one more `clkbuf_4` (`flow/port_registers.tcl`), and repairs design rules, setup and hold. `SKIP_CTS_REPAIR_TIMING=1` keeps the stock repair from running before the constraints are read against the tree. `scripts/clock_tree.tcl` measures each tree at one corner per session.
+
+## Routing and finishing
+
+`flow/global_route.tcl` sets the layer adjustments (0.35, 0.25, 0.1 and 0.1 on met1 to met4) just before global routing, where the placer can't read them. `flow/post_global_route.tcl` repairs antennas with a 30% ratio margin and writes the guides again. In the current pass global routing accepts its remaining overflow and detailed routing stops after 15 iterations (`flow/route.mk`), so that the layout reaches GDS and sign-off counts every miss. Metal fill follows the platform's density rules.
+
+`make views` writes the hand-off views into `build/views`: GDS, abstract LEF, Liberty for each corner from a session of its own, netlist, SPEF and the SDC.
