@@ -120,6 +120,6 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 
 ## Routing and finishing
 
-`flow/global_route.tcl` sets the layer adjustments (0.35, 0.25, 0.1 and 0.1 on met1 to met4) just before global routing, where the placer can't read them. `flow/post_global_route.tcl` repairs antennas with a 30% ratio margin and writes the guides again. In the current pass global routing accepts its remaining overflow and detailed routing stops after 15 iterations (`flow/route.mk`), so that the layout reaches GDS and sign-off counts every miss. Metal fill follows the platform's density rules.
+`flow/global_route.tcl` sets the layer adjustments (0.35, 0.25, 0.1 and 0.1 on met1 to met4) just before global routing, where the placer can't read them. `flow/post_global_route.tcl` repairs antennas with a 30% ratio margin and writes the guides again. In the current pass global routing accepts its remaining overflow and detailed routing stops after 8 iterations (`flow/route.mk`), so that the layout reaches GDS and sign-off counts every miss. Metal fill follows the platform's density rules.
 
 `make views` writes the hand-off views into `build/views`: GDS, abstract LEF, Liberty for each corner from a session of its own, netlist, SPEF and the SDC.
