@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something, newest last. Timing is at ss_100C_1v60 with
 scan flops, clock gates, 5% derate (10% on the SRAMs) and 0.4 ns of setup
-uncertainty. WNS and TNS are the flow's report; hold, overflow and DRC need a
-clock tree and routing, which no run has reached yet. Area is the
+uncertainty. WNS and TNS are the flow's report; hold is the worst hold slack after
+repair, and overflow is the global router's total. Area is the
 standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
 
 .. list-table::
@@ -87,3 +87,47 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - not run
      - 0.452
      - place-3
+   * - cts-1
+     - ``e14a8b0``, stitched
+     - clock tree and repair
+     - 65,355
+     - +0.02
+     - 0.00
+     - met, 916 delay cells
+     - not run
+     - not run
+     - 0.452
+     - cts-1
+   * - grt-1
+     - ``e14a8b0``, stitched
+     - global route
+     - 65,355
+     - +0.02
+     - 0.00
+     - met
+     - 47,886
+     - not run
+     - 0.452
+     - grt-1
+   * - grt-2
+     - ``d4168ca``
+     - global route
+     - 65,355
+     - +0.02
+     - 0.00
+     - met, 872 delay cells
+     - 29,118
+     - not run
+     - 0.452
+     - grt-2
+   * - grt-3
+     - ``198ddb7``
+     - global route
+     - 65,355
+     - +0.02
+     - 0.00
+     - met, 885 delay cells
+     - 8,325
+     - not run
+     - 0.452
+     - grt-3

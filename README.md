@@ -22,41 +22,48 @@ green); other cells are grey.
 
 ## Status
 
-The figures below come from commit `0aae9ef` unless a row names another.
-The block is **not signed off**: it has been synthesized and placed on its
-designed floorplan with timing met at the slow corner, and its RTL passes the
-testbench, coverage and mutant checks, but no clock tree, routing, GDS or
-whole `signoff run` exists yet.
+The block is **not signed off**. The RTL is frozen at `0aae9ef` and passes
+the testbench, coverage and mutant checks. The first full pass (scan chains,
+clock trees, routing, GDS and a whole `signoff run` in both modes) has
+reached global routing with overflow from commit `198ddb7`; its misses so far
+are listed in `signoff/pending` and recorded in runs/. Detailed routing, GDS
+and the whole `signoff run` have not completed at this commit. The main open items are routing overflow around the
+aging SRAMs, the clock insertion delay to the pixel output registers and the
+utilization, which had to fall below 45% for routing.
+
+comp_engine is one flat level, so flat timing across a hierarchy does not
+apply: every sign-off timing run already sees the whole layout.
 
 | Closed | Open |
 | --- | --- |
-| Specification, interface, review table, test plan | Scan chain stitching in the flow's default run, and the scan shift simulation |
-| RTL of every unit at full size, reference model, testbench (7 runs) | Clock trees for pclk and ring_clk, their skew and insertion-delay script |
-| Synthesis count and `GAMMA_SEGMENTS` (set to 8) | Routing, GDS, antenna, fill, DRC and LVS |
-| Technology set-up, constraints for `func` and `shift`, floorplan, power grid, pins, scan-flop swap | Whole `signoff run` in both modes at every corner, and hold at ff |
-| Placement at ss with WNS 0.00 ns (goal: no worse than -0.67 ns) | Static IR drop, layer RC fit to OpenRCX, per-stage setup margins |
-| Floorplan and scan rule check, utilization script, per-stage path report | RTL freeze, hand-off views (LEF, Liberty, SPEF) |
-
+| Specification, interface, review table, test plan; RTL frozen at `0aae9ef` | Global routing overflow in the channels around `u_aging0` and `u_aging1` (runs/grt-3.rst); the next floorplan moves the aging SRAMs around the logic slot |
+| RTL of every unit at full size, reference model, testbench (7 runs), coverage and mutants in CI | Detailed routing, antennas, DRC and LVS on a layout that still overflows |
+| Scan: every flop a scan flop, 8 chains stitched by placement, scan shift simulation through every chain | pclk insertion delay to the pixel output registers, 4.56 ns against the specification's 2 ns |
+| Clock trees designed (split clock gates, pin buffers, SRAM pins on the register tree, port registers within 0.12 ns of the mean) | Utilization at the floorplan 35.2% against 45% (signoff/pending) |
+| Placement and clock tree at ss with setup and hold met after repair | Layer RC fit and per-stage setup margins against extraction: scripts written, not yet run on a routed layout |
+| | Whole `signoff run` in `func` and `shift`, and everything in signoff/pending |
 
 ## Targets and results
 
+Figures come from the runs named in the last column; `runs/index.rst` lists
+each run with its commit.
+
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Throughput | at least 150 Mpixel/s | 150.0 Mpixel/s | `bench_throughput_mpix_s`, workload run |
-| Latency, pixel in to pixel out | at most 6 cycles, the same for every pair | 6 for every pair of every run | `bench_latency_cycles`, every run |
-| pclk at ss_100C_1v60, placed | 13.333 ns with 0.4 ns uncertainty, 5% derate | WNS 0.00 ns, TNS 0.00 ns (own OpenSTA run +0.25 ns) | runs/place-3.rst |
-| Placed WNS goal before the clock tree | no worse than -0.67 ns | 0.00 ns | runs/place-3.rst |
-| Cells | about 37,000 planned | 65,355 at synthesis (64,035 at the sizing run) | runs/synthesis-count.rst |
-| Starting utilization | 45% | 45.5% at floorplan, 48.3% placed | runs/place-3.rst |
-| Outline | about 3:2, long edge west | core 1,563 x 2,345 um | runs/place-3.rst |
-| Pixel and ring port budgets | 8.7 ns and 18 ns at the mean clock arrival | in the SDC; `signoff run --early` on the placed database passes lock, taps, constrained, exceptions and sdc | runs/place-3.rst |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff run --only mutants`, doc/testplan.rst |
-| Static IR drop | within 3% per rail | not run (no routed layout) | open |
-| Layer RC fit, setup margins per stage | within 10% and 0.3 ns | not run | open |
-| Sign-off | SIGNOFF PASS | not signed off | open |
-
-`runs/index.rst` lists every run with its commit.
+| Throughput | at least 150 Mpixel/s | 150.0 Mpixel/s | `bench_throughput_mpix_s`, CI run of `c98691c` |
+| Latency, pixel in to pixel out | at most 6 cycles, the same for every pair | 6 for every pair of every run | `bench_latency_cycles`, CI run of `c98691c` |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | CI run of `c98691c` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | CI run of `c98691c`, doc/testplan.rst |
+| Cells | about 37,000 planned, 74,000 ceiling | 65,355 at synthesis | runs/synthesis-count.rst |
+| Starting utilization | 45% | 35.2% at floorplan (pending) | runs/grt-2.rst |
+| Outline | about 3:2, long edge west | core 1,732 x 2,426 um (1.4:1) | runs/grt-2.rst |
+| pclk setup at ss, clock tree | 13.333 ns, 0.4 ns uncertainty, 5% derate | WNS +0.02 ns after repair | runs/cts-1.rst |
+| Port registers against the mean arrival | within 300 ps | pixel 0.12 ns, ring 0.06 ns at ss | `scripts/clock_tree.tcl` on the clock tree of `198ddb7` |
+| Insertion delay to pixel output registers | under 2 ns at ss | 4.56 ns (pending) | `scripts/clock_tree.tcl` on the clock tree of `198ddb7` |
+| Global route overflow | none | 8,325 after 10 iterations | runs/grt-3.rst |
+| Sign-off | SIGNOFF PASS | not run on a routed layout yet | open |
+| Static IR drop | within 3% per rail | not run yet | open |
+| Layer RC fit, setup margins per stage | within 10% on 95% of nets, 0.3 ns | not run yet (scripts ready) | open |
 
 ## Tools
 
@@ -66,17 +73,22 @@ whole `signoff run` exists yet.
 | OpenROAD-flow-scripts at `$FLOW_HOME`, with Yosys and OpenROAD | synthesis to placement |
 | sky130A at `$PDK_ROOT` | standard cells (sky130_fd_sc_hd) and the SRAM macros |
 | Verilator 5 | testbench, through `signoff` |
+| Icarus Verilog 13 | scan shift and four-state reset simulations (`scripts/scan_shift.sh`, `scripts/reset_sim.sh`) |
 | Python 3 | technology set-up and stage keys |
 
 ## Running
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, synthesis to global placement with the flow's own checks, the floorplan and scan rule check and the flow checks with their broken cases, and `signoff run --early` on the placed database; prints `ci: N passed, N failed` |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, synthesis to global placement with scan stitching and the flow's own checks, the floorplan, chain and flow checks with their broken cases, `signoff run --early` on the placed database, and the reset simulation; prints `ci: N passed, N failed` |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make place` | synthesis, floorplan and placement, one database per step under `build/flow` |
+| `make place` | synthesis, floorplan, placement and scan stitching, one database per step under `build/flow` |
+| `make finish` | clock tree, global and detailed routing, fill and GDS (`make cts`, `grt`, `route` stop earlier) |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC |
+| `make signoff` | the whole build, `signoff run` and the project's own checks (`scripts/own_checks.sh`); takes hours |
 | `make check-place` | the floorplan and scan rule check on the placed database |
 | `make utilization` | utilization as the specification defines it |
+| `make own-scan-shift`, `own-reset-sim`, `own-clock-tree`, `own-stage-margins`, `own-rc-fit` | each own check alone |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
 reruns only when the content of its inputs changes (`flow/README.md`).
