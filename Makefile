@@ -80,6 +80,9 @@ own-stage-margins: finish
 	done
 	python3 scripts/stage_margins.py --slacks $(OWN)/stages --margins flow/stage_margins.tcl
 
+own-rc-fit: finish
+	LAYER_RC=flow/layer_rc.tcl ODB=$(FINAL_ODB) openroad -no_init -threads 4 -exit scripts/rc_fit.tcl
+
 # Whole sign-off: the layout, the views, the sign-off command and the project's own checks
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/comp_engine; \
