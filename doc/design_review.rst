@@ -76,7 +76,7 @@ First review
      - A 15 um band of standard-cell rows along every macro data edge holds
        the wrapper registers, and only the middle of each channel is kept for
        routing by a soft blockage.
-     - The floorplan and scan rule check on the placed database: each SRAM read register within 100 um of its pin. The routed capacitance check comes with the first routed pass.
+     - The floorplan and scan rule check on the placed database: each SRAM read register within 100 um of its pin. The routed capacitance check waits for a routed layout (runs/grt-3.rst).
    * - DR-8
      - Medium
      - Synthesis settings move the cell count by up to half, while
@@ -152,4 +152,4 @@ Second review
      - An insertion-delay limit of 2 ns at the slow corner joins the 300 ps
        skew rule for the clock tree, checked by the project's own clock script
        once the tree is built.
-     - Not built yet: the limit is in the specification (Budgets), and the clock script that checks it comes with the clock tree.
+     - ``scripts/clock_tree.tcl`` on the clock tree of ``198ddb7``: port registers within 0.12 ns of the mean, but 4.56 ns of insertion to the pixel output registers at ss. Missed, in signoff/pending (runs/cts-1.rst).

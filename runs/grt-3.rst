@@ -33,10 +33,18 @@ the logic that serves it talks to the row-3 slot across row 4, where the
 SRAMs leave only the 100 um column channel and the west strip. A trial with a
 200 um column channel and 100 um edge regions (core 1,832 x 2,565 um, not
 committed) still overflowed by 6,818 after 30 iterations at 38% usage, so
-more width alone does not cure it. The next floorplan places the four aging
-macros around the row-3 logic slot, so that no aging port faces a channel
-that only a row of SRAMs separates from the logic.
+more width alone does not cure it. A second trial (not committed) put the
+four aging macros around the row-3 logic slot (``u_aging0`` above it,
+``u_aging1`` below it, ``u_aging2`` and ``u_aging3`` in the east column
+beside it), with the zone and band macros in rows 5 and 2. It overflowed by
+23,678 after 5 iterations, against 9,964 for the committed floorplan, so
+moving the aging macros alone does not cure it either. The next step is a
+breakdown of the crossing nets by unit (register file tables, gain fetch,
+aging update) before the next floorplan.
 
-This pass (route-1) accepts the overflow, skips the incremental repair at
-global route and stops detailed routing after 8 iterations, so that the
-layout reaches GDS and sign-off.
+The flow now accepts the overflow for a first pass, skips the incremental
+repair at global route (GRT-0229), makes one antenna round (1,557 violations,
+552 jumpers on 454 nets leaving 1,230, then 5,815 diodes) and bounds
+detailed routing to 8 iterations. That pass was stopped during the antenna
+round's reroute, about 40 minutes in, before detailed routing, so no routed
+database, GDS or whole sign-off run exists yet.

@@ -13,9 +13,10 @@ built with OpenROAD-flow-scripts.
 
 ![Placed floorplan](runs/comp_engine_placed.png)
 
-The picture shows placement 3 (runs/place-3.rst): the nine SRAMs in two
-columns against the east edge, routing-only channel middles in yellow, and
-standard cells on the west strip, in the row-3 slot and in bands along the
+The picture shows the stitched placement of commit `198ddb7` (runs/grt-3.rst),
+the last one that went on to the clock tree and global route: the nine SRAMs
+in two columns against the east edge, routing-only channel middles in yellow, and
+standard cells on the 266 um west strip, in the row-3 slot and in bands along the
 SRAM data edges. Flip-flops are coloured by unit (pixel lanes blue, registers
 brown, gain fetch orange, aging update red, IR model purple, ring pink, loads
 green); other cells are grey.
@@ -27,7 +28,8 @@ the testbench, coverage and mutant checks. The first full pass (scan chains,
 clock trees, routing, GDS and a whole `signoff run` in both modes) has
 reached global routing with overflow from commit `198ddb7`; its misses so far
 are listed in `signoff/pending` and recorded in runs/. Detailed routing, GDS
-and the whole `signoff run` have not completed at this commit. The main open items are routing overflow around the
+and the whole `signoff run` have not been run at this commit, because global
+routing still overflows. The main open items are routing overflow around the
 aging SRAMs, the clock insertion delay to the pixel output registers and the
 utilization, which had to fall below 45% for routing.
 
@@ -36,7 +38,7 @@ apply: every sign-off timing run already sees the whole layout.
 
 | Closed | Open |
 | --- | --- |
-| Specification, interface, review table, test plan; RTL frozen at `0aae9ef` | Global routing overflow in the channels around `u_aging0` and `u_aging1` (runs/grt-3.rst); the next floorplan moves the aging SRAMs around the logic slot |
+| Specification, interface, review table, test plan; RTL frozen at `0aae9ef` | Global routing overflow (8,325) across row 4 and in the channels around `u_aging0` and `u_aging1` (runs/grt-3.rst); wider channels and a rearranged aging column did not cure it |
 | RTL of every unit at full size, reference model, testbench (7 runs), coverage and mutants in CI | Detailed routing, antennas, DRC and LVS on a layout that still overflows |
 | Scan: every flop a scan flop, 8 chains stitched by placement, scan shift simulation through every chain | pclk insertion delay to the pixel output registers, 4.56 ns against the specification's 2 ns |
 | Clock trees designed (split clock gates, pin buffers, SRAM pins on the register tree, port registers within 0.12 ns of the mean) | Utilization at the floorplan 35.2% against 45% (signoff/pending) |
