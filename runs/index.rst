@@ -102,8 +102,8 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - ``e14a8b0``, stitched
      - global route
      - 65,355
-     - +0.02
-     - 0.00
+     - +0.02 (clock tree)
+     - 0.00 (clock tree)
      - met
      - 47,886
      - not run
@@ -113,8 +113,8 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - ``d4168ca``
      - global route
      - 65,355
-     - +0.02
-     - 0.00
+     - +0.02 (clock tree)
+     - 0.00 (clock tree)
      - met, 872 delay cells
      - 29,118
      - not run
@@ -124,8 +124,8 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - ``198ddb7``
      - global route
      - 65,355
-     - +0.02
-     - 0.00
+     - +0.02 (clock tree)
+     - 0.00 (clock tree)
      - met, 885 delay cells
      - 8,325
      - not run
