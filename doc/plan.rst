@@ -579,9 +579,9 @@ the routing-only middle of each macro channel. About 0.39 mm2 of cells gives a
 core of about 1,650 x 2,475 um, 3:2 with the long edge west toward TCON.
 
 The routed block is larger, because the SRAMs block every signal layer and
-the first two global routes overflowed (runs grt-1 and grt-2). The core is
-1,732 x 2,426 um (1.4:1), with a logic strip of 266 um along the west edge,
-and utilization at the floorplan is 35.2%.
+the first three global routes overflowed (runs grt-1 to grt-3). The core is
+1,856.56 x 2,600.32 um (1.4:1), with a logic strip of 250 um along the west
+edge, and utilization at the floorplan is 28.2% (run grt-4, trial F).
 
 .. list-table::
    :header-rows: 1
@@ -605,11 +605,14 @@ and utilization at the floorplan is 35.2%.
      - ``u_irgain_a``
      - ``u_irgain_b``
 
-Every macro edge carries pins, so each macro has a channel on all four sides,
-80 um where data edges face and 100 um between the two columns. The SRAM
+Every macro edge carries pins, so each macro has a channel on all four sides:
+80 um where data edges face (120 um above rows 3 and 4), 200 um between the
+two columns and 40 um between the east column and the core edge. The SRAM
 views obstruct met1 to met4 over the whole macro, so every route between the
 logic areas passes through these channels. The first global route (run
-grt-1) overflowed with 60 um and 25 um. The SRAM stack then sets the core
+grt-1) overflowed with 60 um and 25 um; the trials of run grt-4 set the
+present widths, the 3 um halo and the macro edges' offsets from the
+global-route grid. The SRAM stack then sets the core
 height, so utilization at the floorplan falls below the starting 45%. A band of
 standard-cell rows with taps, about 15 um deep, runs along every data edge
 inside the channel and holds the wrapper registers and buffers, because an

@@ -4,17 +4,31 @@ namespace eval floorplan {
   variable target_utilization 0.45
   variable aspect_ratio 1.4
   variable die_margin 10.0
-  variable halo 2.0
+  variable halo 3.0
   variable data_channel 80.0
-  variable side_channel 100.0
+  variable side_channel 200.0
+  # Channel between the east column and the core's east edge, for the port 1 address pins
+  variable east_channel 40.0
+  # Data channels wider than data_channel, by the row below them
+  variable wide_channels {3 120.0 4 120.0}
+  # Data channels, by the row below them, that hold logic rather than a routing-only middle
+  variable logic_channels {}
   variable band_depth 15.0
   variable min_edge_region 30.0
   variable min_west_strip 250.0
   variable tap_distance 14.0
 
-  # Top edges on 6.9k + 0.8 routed cleanly on sky130hd; 2.5 and 3.6 above a grid line overflowed.
+  # Global-route cells are 6.9 um squares from the die origin, and the router takes a cell
+  # that an SRAM covers in part as blocked. Cells placed in such a cell above a top edge left
+  # each top edge with a line of overflow (runs/grt-4.rst, trials A and D, with the top edge
+  # 0.8 and 2.84 um above a cell line). Top edges 4.9 um above a cell line, with a 3 um halo,
+  # put the first standard-cell row above a top edge into a free cell, and leave no free
+  # row in the cell that a bottom edge covers in part (2.36 um for the 2 KB macro, 0.7 um
+  # for the 1 KB one). The pins, 1.06 um deep, stay inside one cell. East edges 5.0 um past
+  # a cell line keep the side pins of both widths inside one cell too.
   variable top_edge_grid 6.9
-  variable top_edge_offset 0.8
+  variable top_edge_offset 4.9
+  variable east_edge_offset 5.0
 
   # Row from the south (1) to the north (5), column, instance and orientation.
   # Rows 1 to 3 face port 1 north, toward the pixel datapath. Row 4 is mirrored so that its
@@ -45,6 +59,11 @@ proc floorplan::snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
+# Largest grid * k + offset at or below a value
+proc floorplan::snap_down {value grid offset} {
+  return [expr {floor(($value - $offset) / $grid + 1e-9) * $grid + $offset}]
+}
+
 proc floorplan::size_of {master} {
   variable sizes
   return [dict get $sizes $master]
@@ -62,11 +81,22 @@ proc floorplan::row_heights {} {
   return $heights
 }
 
-proc floorplan::stack_height {} {
+# Width of the data channel above a row
+proc floorplan::channel_above {row} {
   variable data_channel
+  variable wide_channels
+  if {[dict exists $wide_channels $row]} { return [dict get $wide_channels $row] }
+  return $data_channel
+}
+
+proc floorplan::stack_height {} {
   set total 0.0
-  dict for {row height} [row_heights] { set total [expr {$total + $height}] }
-  return [expr {$total + ([dict size [row_heights]] - 1) * $data_channel}]
+  set rows [dict keys [row_heights]]
+  dict for {row height} [row_heights] {
+    set total [expr {$total + $height}]
+    if {$row != [lindex $rows end]} { set total [expr {$total + [channel_above $row]}] }
+  }
+  return $total
 }
 
 # Smallest core that holds the macro arrangement
@@ -75,8 +105,9 @@ proc floorplan::min_core {} {
   variable min_edge_region
   variable min_west_strip
   variable side_channel
+  variable east_channel
   set height [expr {[stack_height] + 2 * $min_edge_region}]
-  set width [expr {$min_west_strip + 2 * 683.1 + $side_channel}]
+  set width [expr {$min_west_strip + 2 * 683.1 + $side_channel + $east_channel}]
   set width [expr {max($width, $height / $aspect_ratio)}]
   return [list $width [expr {$width * $aspect_ratio}]]
 }
@@ -128,10 +159,13 @@ proc floorplan::plan {core} {
   variable macros
   variable data_channel
   variable side_channel
+  variable east_channel
   variable halo
   variable band_depth
   variable top_edge_grid
   variable top_edge_offset
+  variable east_edge_offset
+  variable logic_channels
   lassign $core core_x1 core_y1 core_x2 core_y2
 
   # Stack the east column from the south, centred in the core height
@@ -141,11 +175,11 @@ proc floorplan::plan {core} {
   set row_bottom {}
   dict for {row height} $heights {
     dict set row_bottom $row $bottom
-    set bottom [expr {$bottom + $height + $data_channel}]
+    set bottom [expr {$bottom + $height + [channel_above $row]}]
   }
 
-  set east_x2 $core_x2
-  set west_x2 [expr {$core_x2 - 683.1 - $side_channel}]
+  set east_x2 [snap_down [expr {$core_x2 - $east_channel}] $top_edge_grid $east_edge_offset]
+  set west_x2 [snap_down [expr {$east_x2 - 683.1 - $side_channel}] $top_edge_grid $east_edge_offset]
   set placed {}
   foreach macro $macros {
     lassign $macro row column name master orient
@@ -167,6 +201,7 @@ proc floorplan::plan {core} {
     foreach upper $placed {
       if {[dict get $lower column] ne [dict get $upper column]} continue
       if {[dict get $upper row] != [dict get $lower row] + 1} continue
+      if {[dict get $lower row] in $logic_channels} continue
       lassign [dict get $lower box] lx1 ly1 lx2 ly2
       lassign [dict get $upper box] ux1 uy1 ux2 uy2
       set x1 [expr {max($lx1, $ux1)}]

@@ -131,3 +131,14 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - not run
      - 0.452
      - grt-3
+   * - grt-4 (trial F)
+     - netlist of ``4b82e02``, floorplan of this record
+     - global route on the placement, no clock tree
+     - not counted
+     - not run
+     - not run
+     - not run
+     - 49 (10 iterations)
+     - not run
+     - 0.452
+     - grt-4

@@ -60,21 +60,25 @@ The sizes follow from the macros and the channels:
 
 | Quantity | Value |
 | --- | --- |
-| data channel between facing data edges | 80 um, snapped so that each top edge lies 0.8 um above a multiple of 6.9 um |
-| side channel between the columns | 100 um |
-| halo around each SRAM | 2 um |
+| data channel between facing data edges | 80 um between rows 1, 2 and 3; 120 um above row 3 and above row 4 |
+| macro edges on the global-route grid | top edges 4.9 um and east edges 5.0 um above a line of the 6.9 um cell grid |
+| side channel between the columns | 200 um |
+| east channel, between the east column and the core edge | 40 um |
+| halo around each SRAM | 3 um |
 | standard-cell band along each data edge | 15 um |
-| routing-only middle of a data channel | 80 - 2 x (2 + 15) = 46 um |
-| east column stack | 3 x 416.54 + 2 x 397.5 + 4 x 80 = 2364.6 um |
+| routing-only middle of a data channel | 80 - 2 x (3 + 15) = 44 um, or 84 um in a 120 um channel |
+| east column stack | 3 x 416.54 + 2 x 397.5 + 2 x 80 + 2 x 120 = 2444.6 um, before snapping |
 | north and south edge regions | at least 30 um each |
 | west strip | at least 250 um |
-| core | 1731.9 x 2426.2 um (height from the stack, width from the west strip, the columns and the side channel) |
+| core | 1856.56 x 2600.32 um (width from the west strip, the columns and the channels; height at the 1.4 aspect ratio) |
 
-The routing-only middles and the side channels are soft placement blockages on whole rows, so that the placer leaves them free and repair buffers can still go there. Global placement still leaves a few cells in them, so `flow/detail_place_post.tcl` legalizes once more with a hard blockage over each soft one and then removes the hard ones. The SRAMs stand flush with the east edge of the core, because rows narrower than 14 um get no taps.
+The routing-only middles and the side channels are soft placement blockages on whole rows, so that the placer leaves them free and repair buffers can still go there. Global placement still leaves a few cells in them, so `flow/detail_place_post.tcl` legalizes once more with a hard blockage over each soft one and then removes the hard ones.
+
+The channels come from global routes (runs/grt-1.rst to runs/grt-4.rst). The SRAM views obstruct met1 to met4 over the whole macro, so every route between logic areas passes through a channel. The east column's port 1 address and chip-select pins face east, and the nets into the channel between rows 4 and 5 cross row 4 beside the macros, so the side channel grew from 100 to 200 um and a 40 um channel opened along the east edge (trial A: overflow 8,325 to 690). The router takes a global-route cell that an SRAM covers in part as blocked, so the top edges and the halo are set so that no standard-cell row lies in such a cell; the channels above rows 3 and 4, where the aging and band ports meet the logic, are 120 um wide (trial D: 315).
 
 After global placement, `flow/band_registers.tcl` moves each wrapper register (read data and macro inputs) next to the SRAM pin that it reads or drives, just outside the halo, and detailed placement legalizes it into the band. An SRAM output drives only about 27.6 fF, about 120 um of met3. Region constraints for the bands made global placement diverge (GPL-0307), so they are not used.
 
-Utilization is the standard-cell area, taps included, over the core area open to standard cells. The open area is the rows left after cutting around each SRAM and its halo, less the routing-only blockages. `flow/floorplan.tcl` sums the synthesized cell area with every flop at its scan twin's size, and grows the core from the smallest one until the utilization reaches 45%. Taps take about 1.7% of the rows. When the cells need less than the smallest core offers, the arrangement sets the core and the flow prints a warning. That is the case now: the channels and the west strip were widened after two global routes overflowed (runs/grt-1.rst, runs/grt-2.rst), and utilization at the floorplan is 35.2%.
+Utilization is the standard-cell area, taps included, over the core area open to standard cells. The open area is the rows left after cutting around each SRAM and its halo, less the routing-only blockages. `flow/floorplan.tcl` sums the synthesized cell area with every flop at its scan twin's size, and grows the core from the smallest one until the utilization reaches 45%. Taps take about 1.7% of the rows. When the cells need less than the smallest core offers, the arrangement sets the core and the flow prints a warning. That is the case now: the channels, the west strip and the halo were widened after global routes overflowed (runs/grt-1.rst to runs/grt-4.rst), and utilization at the floorplan is 28.2% (floorplan of trial F).
 
 The pixel pins stand on the west edge beside row 3 on met3, lane by lane, with each lane's ten input bits next to its ten output bits. The ring and scan pins stand on met2 along the south edge of the west strip.
 
