@@ -32,6 +32,8 @@ design_files := $(if $(wildcard $(DESIGN_JSON)),$(shell $(FLOW_PYTHON) -c 'impor
 SRAM_VIEWS = $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8, \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(macro).lef \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+SRAM_GDS = $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8, \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 KIT_FILES = $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -46,7 +48,7 @@ FLOW_HOOKS_GRT = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl post_global_rou
 SCAN_STITCH ?= 1
 FLOW_SETTINGS = SCAN_STITCH=$(SCAN_STITCH)
 
-.PHONY: synth floorplan place cts grt route finish check-floorplan check-stitched check-stitched-cases check-place check-floorplan-cases utilization early ci-flow \
+.PHONY: synth floorplan place cts grt route eco finish check-floorplan check-stitched check-stitched-cases check-place check-floorplan-cases utilization early ci-flow \
 	flow-tech clean-flow FORCE
 
 # Content keys: a stage reruns when its inputs' content changes
@@ -78,8 +80,12 @@ $(FLOW_KEYS)/route.key: $(FLOW_KEYS)/grt.key FORCE
 	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/grt.key \
 		--files $(FLOW_ROOT)/flow/route.mk
 
-$(FLOW_KEYS)/finish.key: $(FLOW_KEYS)/route.key FORCE
-	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/route.key --files $(FLOW_ROOT)/flow/route.mk
+$(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.key FORCE
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/route.key \
+		--files $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/padding.tcl
+
+$(FLOW_KEYS)/finish.key: $(FLOW_KEYS)/eco.key FORCE
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/eco.key --files $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/net_names.tcl $(SRAM_GDS)
 
 # Technology files from the installed kit
 $(FLOW_TECH)/tech.mk: $(FLOW_KEYS)/tech.key
@@ -112,22 +118,31 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) clean_route clean_finish
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.odb
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) clean_finish
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database (flow/eco.tcl); it writes 5_route.odb only when it ends well
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key | $(FLOW_RESULTS)/5_3_fillcell.odb
+	rm -f $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: the ECO stage wrote no 5_route.odb"; exit 1; }
+	$(ORFS) do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/finish.key | $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) clean_finish
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS) do-finish PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/net_names.tcl
+	$(ORFS) do-gds ADDITIONAL_GDS="$(SRAM_GDS)"
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.gds
 
 # Project rule checks

@@ -13,7 +13,8 @@ The top Makefile includes `flow/flow.mk`. Each target builds what it needs first
 | `make place` | global placement, scan stitching, repair and detailed placement, `3_place.odb` |
 | `make cts` | clock gates split, clock trees, SRAM clock pins, port registers, repair, `4_cts.odb` |
 | `make grt` | global route, repair and antenna diodes, `5_1_grt.odb` |
-| `make route` | detailed route and filler cells, `5_route.odb` |
+| `make route` | detailed route and filler cells, `5_3_fillcell.odb` |
+| `make eco` | timing ECO on the routed database over OpenRCX parasitics (`flow/eco.tcl`), `5_route.odb` |
 | `make finish` | metal fill, final report with OpenRCX extraction (`6_final.spef`), `6_final.odb`, `6_final.gds` |
 | `make check-floorplan` | floorplan and scan rule check on `2_floorplan.odb` |
 | `make check-place` | the same check on `3_place.odb`, with the read-register rule |
@@ -25,7 +26,7 @@ The top Makefile includes `flow/flow.mk`. Each target builds what it needs first
 
 Results go to `build/flow/results/sky130hd/comp_engine/base`, one database for each step (`2_1_floorplan.odb` to `3_5_place_dp.odb`). You can set `FLOW_BUILD` for another build folder, `DESIGN_JSON` for another design file and `NUM_CORES` for the thread count (8 by default). `SCAN_STITCH=0` leaves the scan chains unstitched.
 
-A stage reruns only when the content of its inputs changes. `flow/stamp.py` keeps a key for each stage in `build/flow/keys`, made from the stage's files, its settings and the key of the stage before it. Synthesis depends on `design.json`, the RTL it lists and `flow/synth.mk`. The floorplan depends on `flow/config.mk`, the SDC and the floorplan hooks. An SDC edit therefore reruns the floorplan and the later stages, but not Yosys. The clock tree depends on `flow/cts.mk`, the SDC and its hooks, and the routing stages on `flow/route.mk` and theirs.
+A stage reruns only when the content of its inputs changes. `flow/stamp.py` keeps a key for each stage in `build/flow/keys`, made from the stage's files, its settings and the key of the stage before it. Synthesis depends on `design.json`, the RTL it lists and `flow/synth.mk`. The floorplan depends on `flow/config.mk`, the SDC and the floorplan hooks. An SDC edit therefore reruns the floorplan and the later stages, but not Yosys. The clock tree depends on `flow/cts.mk`, the SDC and its hooks, the routing stages on `flow/route.mk` and theirs, and the ECO stage on `flow/eco.tcl`.
 
 ## Technology files
 
@@ -124,6 +125,8 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 
 ## Routing and finishing
 
-`flow/global_route.tcl` sets the layer adjustments (0.35, 0.25, 0.1 and 0.1 on met1 to met4) just before global routing, where the placer can't read them. `flow/post_global_route.tcl` repairs antennas with a 30% ratio margin and writes the guides again. In the current pass global routing accepts its remaining overflow and detailed routing stops after 8 iterations (`flow/route.mk`), so that the layout reaches GDS and sign-off counts every miss. Metal fill follows the platform's density rules.
+`flow/global_route.tcl` sets the layer adjustments (0.35, 0.25, 0.1 and 0.1 on met1 to met4) just before global routing, where the placer can't read them. `flow/post_global_route.tcl` repairs antennas with a 30% ratio margin and writes the guides again. Global routing must end without overflow, or the flow stops there; repair at global route runs with the flow's incremental routes, and antenna repair takes up to three rounds. Detailed routing runs to the router's own end, with one more antenna round. Metal fill follows the platform's density rules.
+
+`flow/eco.tcl` is the timing ECO stage between detailed routing and the finish. It extracts the routed database with OpenRCX, and when setup or hold slack at either corner is under its margin (0.05 ns, `ECO_SETUP_MARGIN` and `ECO_HOLD_MARGIN`) it removes the fillers, repairs setup and then hold, legalizes, unroutes the nets of every added, moved or resized cell, routes them again globally and in detail, repairs antennas, places the fillers again and extracts once more. With nothing to repair it writes the database unchanged. It writes `5_route.odb` only at its end, so a failed ECO stops the flow.
 
 `make views` writes the hand-off views into `build/views`: GDS, abstract LEF, Liberty for each corner from a session of its own, netlist, SPEF and the SDC.
