@@ -152,4 +152,4 @@ Second review
      - An insertion-delay limit of 2 ns at the slow corner joins the 300 ps
        skew rule for the clock tree, checked by the project's own clock script
        once the tree is built.
-     - ``scripts/clock_tree.tcl`` on the clock tree of ``198ddb7``: port registers within 0.12 ns of the mean, but 4.56 ns of insertion to the pixel output registers at ss. Missed, in signoff/pending (runs/cts-1.rst).
+     - ``scripts/clock_tree.tcl`` on the clock tree of ``198ddb7``: port registers within 0.12 ns of the mean, but 4.56 ns of insertion to the pixel output registers at ss. On the routed and extracted layout (runs/route-1.rst) the same script reads 4.96 ns, and 14 port registers lie more than 0.3 ns from the mean. Missed, in signoff/pending.

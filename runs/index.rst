@@ -142,3 +142,14 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - not run
      - 0.452
      - grt-4
+   * - route-1
+     - netlist of ``4b82e02``, flow of ``836c5f4``
+     - GDS and whole sign-off (SIGNOFF OPEN)
+     - 80,402 placed, 62,169 logic
+     - -0.99 (sign-off, ss)
+     - -37.49 (sign-off, ss)
+     - -0.34 ss, -0.20 ff, 5 endpoints
+     - 0
+     - 0 (router); kit deck clean
+     - 0.452 (0.640 in the layout)
+     - route-1

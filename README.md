@@ -11,39 +11,37 @@ end. A byte-wide register ring on its own 25 MHz clock loads the tables and
 saves the aging map. The block is one flat level on sky130hd with nine SRAMs,
 built with OpenROAD-flow-scripts.
 
-![Placed floorplan](runs/comp_engine_placed.png)
+![Routed layout](runs/comp_engine_routed.png)
 
-The picture shows the stitched placement of commit `198ddb7` (runs/grt-3.rst),
-the last one that went on to the clock tree and global route: the nine SRAMs
-in two columns against the east edge, routing-only channel middles in yellow, and
-standard cells on the 266 um west strip, in the row-3 slot and in bands along the
-SRAM data edges. Flip-flops are coloured by unit (pixel lanes blue, registers
-brown, gain fetch orange, aging update red, IR model purple, ring pink, loads
-green); other cells are grey.
+The picture shows the routed layout of runs/route-1.rst (met1 blue, met2 red,
+met3 green, met4 orange, met5 straps violet; the SRAMs' own met2 shows red
+inside them), drawn from its GDS by `scripts/routed_picture.py`: the nine
+SRAMs in two columns against a 40 um east channel, the 200 um column channel
+between them, and standard cells on the 250 um west strip, in the row-3 slot
+and in bands along the SRAM data edges.
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen at `0aae9ef` and passes
-the testbench, coverage and mutant checks. The first full pass (scan chains,
-clock trees, routing, GDS and a whole `signoff run` in both modes) has
-reached global routing with overflow from commit `198ddb7`; its misses so far
-are listed in `signoff/pending` and recorded in runs/. Detailed routing, GDS
-and the whole `signoff run` have not been run at this commit, because global
-routing still overflows. The main open items are routing overflow around the
-aging SRAMs, the clock insertion delay to the pixel output registers and the
-utilization, which had to fall below 45% for routing.
+the testbench, coverage and mutant checks. The first full pass is complete:
+the flow at `836c5f4` takes the netlist through a global route without
+overflow, a clean detailed route, metal fill and GDS, and a whole
+`signoff run` in both modes (`func`, `shift`) at ss, tt and ff ends in
+SIGNOFF OPEN: every miss is in `signoff/pending` with its figure and in
+runs/route-1.rst. The figures below come from that run unless a row names
+another.
 
 comp_engine is one flat level, so flat timing across a hierarchy does not
 apply: every sign-off timing run already sees the whole layout.
 
 | Closed | Open |
 | --- | --- |
-| Specification, interface, review table, test plan; RTL frozen at `0aae9ef` | Global routing overflow (8,325) across row 4 and in the channels around `u_aging0` and `u_aging1` (runs/grt-3.rst); wider channels and a rearranged aging column did not cure it |
-| RTL of every unit at full size, reference model, testbench (7 runs), coverage and mutants in CI | Detailed routing, antennas, DRC and LVS on a layout that still overflows |
-| Scan: every flop a scan flop, 8 chains stitched by placement, scan shift simulation through every chain | pclk insertion delay to the pixel output registers, 4.56 ns against the specification's 2 ns |
-| Clock trees designed (split clock gates, pin buffers, SRAM pins on the register tree, port registers within 0.12 ns of the mean) | Utilization at the floorplan 35.2% against 45% (signoff/pending) |
-| Placement and clock tree at ss with setup and hold met after repair | Layer RC fit and per-stage setup margins against extraction: scripts written, not yet run on a routed layout |
-| | Whole `signoff run` in `func` and `shift`, and everything in signoff/pending |
+| Specification, interface, review table, test plan; RTL frozen at `0aae9ef` | Setup at ss -0.99 ns (129 endpoints) on the SRAM read paths, hold -0.34 ns on 4 to 5 scan-data endpoints |
+| RTL of every unit at full size, reference model, testbench (7 runs), coverage and mutants in CI; gatesim on the final netlist | 1,486 slew and 137 capacitance misses at ss after routing, two scan outputs without a port buffer |
+| Scan: 8 chains stitched by placement; the scan shift simulation passes through every chain of the final netlist | pclk insertion delay to the pixel output registers 4.96 ns against 2 ns, port skew 0.76 ns against 0.5, one slow clock leaf |
+| Floorplan that routes: global route without overflow, detailed route with no violation, LVS of every pin and port, the kit's DRC deck clean | 23 nets over an antenna ratio; the GDS lacks the metal fill, so drc and lvs fail `gds/wires` |
+| Equivalence, RTL match, crossings, structure, IR drop 0.24%, power 146 mW | The ECO stage's repair: its detailed route stops on DRT-1010 (runs/route-1.rst), so it is off |
+| Own checks run in `make signoff`: scan shift, reset simulation, clock tree, utilization, stage margins, layer RC fit | Utilization 28.2% against 45%; stage margins and the layer RC fit miss (signoff/pending) |
 
 ## Targets and results
 
@@ -56,16 +54,16 @@ each run with its commit.
 | Latency, pixel in to pixel out | at most 6 cycles, the same for every pair | 6 for every pair of every run | `bench_latency_cycles`, CI run of `c98691c` |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | CI run of `c98691c` |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | CI run of `c98691c`, doc/testplan.rst |
-| Cells | about 37,000 planned, 74,000 ceiling | 65,355 at synthesis | runs/synthesis-count.rst |
-| Starting utilization | 45% | 35.2% at floorplan (pending) | runs/grt-2.rst |
-| Outline | about 3:2, long edge west | core 1,732 x 2,426 um (1.4:1) | runs/grt-2.rst |
-| pclk setup at ss, clock tree | 13.333 ns, 0.4 ns uncertainty, 5% derate | WNS +0.02 ns after repair | runs/cts-1.rst |
-| Port registers against the mean arrival | within 300 ps | pixel 0.12 ns, ring 0.06 ns at ss | `scripts/clock_tree.tcl` on the clock tree of `198ddb7` |
-| Insertion delay to pixel output registers | under 2 ns at ss | 4.56 ns (pending) | `scripts/clock_tree.tcl` on the clock tree of `198ddb7` |
-| Global route overflow | none | 8,325 after 10 iterations | runs/grt-3.rst |
-| Sign-off | SIGNOFF PASS | not run on a routed layout yet | open |
-| Static IR drop | within 3% per rail | not run yet | open |
-| Layer RC fit, setup margins per stage | within 10% on 95% of nets, 0.3 ns | not run yet (scripts ready) | open |
+| Cells | about 37,000 planned, 74,000 ceiling | 65,346 at synthesis, 62,169 logic cells and 80,402 placed cells in the layout | runs/route-1.rst |
+| Starting utilization | 45% | 28.2% at floorplan (pending) | runs/grt-4.rst, trial F |
+| Outline | about 3:2, long edge west | core 1,856.56 x 2,600.32 um, die 1,876.8 x 2,622.08 um (1.4:1) | runs/route-1.rst |
+| pclk setup at ss, routed and extracted | 13.333 ns, 0.4 ns uncertainty, 5% derate | WNS -0.99 ns, 129 endpoints (pending) | runs/route-1.rst |
+| Port registers against the mean arrival | within 300 ps | 0.76 ns at ss, 10 of 140 over 0.5 ns (pending) | runs/route-1.rst |
+| Insertion delay to pixel output registers | under 2 ns at ss | 4.96 ns (pending) | `scripts/clock_tree.tcl` on the layout of runs/route-1.rst |
+| Global route overflow | none | 0 | runs/route-1.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: antenna, drc, lvs, slack, clocks, electrical in signoff/pending | runs/route-1.rst |
+| Static IR drop | within 3% per rail | 0.24% (4.3 mV), estimate on the SRAMs' Liberty power | runs/route-1.rst |
+| Layer RC fit, setup margins per stage | within 10% on 95% of nets, 0.3 ns | 35.8% of nets; 46 endpoints fail after extraction (pending) | runs/route-1.rst |
 
 ## Tools
 
@@ -77,6 +75,7 @@ each run with its commit.
 | Verilator 5 | testbench, through `signoff` |
 | Icarus Verilog 13 | scan shift and four-state reset simulations (`scripts/scan_shift.sh`, `scripts/reset_sim.sh`) |
 | Python 3 | technology set-up and stage keys |
+| KLayout's Python module (`$PYTHON_EXE`) | the routed layout picture (`scripts/routed_picture.py`) |
 
 ## Running
 
@@ -85,7 +84,7 @@ each run with its commit.
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, synthesis to global placement with scan stitching and the flow's own checks, the floorplan, chain and flow checks with their broken cases, `signoff run --early` on the placed database, and the reset simulation; prints `ci: N passed, N failed` |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, placement and scan stitching, one database per step under `build/flow` |
-| `make finish` | clock tree, global and detailed routing, fill and GDS (`make cts`, `grt`, `route` stop earlier) |
+| `make finish` | clock tree, global and detailed routing, the ECO stage, fill and GDS (`make cts`, `grt`, `route`, `eco` stop earlier) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC |
 | `make signoff` | the whole build, `signoff run` and the project's own checks (`scripts/own_checks.sh`); takes hours |
 | `make check-place` | the floorplan and scan rule check on the placed database |
