@@ -129,6 +129,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key | $(FLOW_RESULTS)/5_3_fillcell
 	$(ORFS) clean_finish
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: the ECO stage wrote no 5_route.odb"; exit 1; }
+	@# A copied database keeps its source's date; date it now so that make sees the stage done
+	touch $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/finish.key | $(FLOW_RESULTS)/5_route.odb
