@@ -50,6 +50,15 @@ copies the routed file.
 Sign-off
 --------
 
+The recorded run is the third whole run on this layout. The first read the
+database whose patches the ECO stage had dropped (above); the second was
+stopped because the ECO stage's copied file kept its source's date and a
+``make`` of an own check rebuilt the finish under it (fixed in ``7d01bad``).
+The third, on the finish of 20:02, gave SIGNOFF OPEN with the figures below,
+equal to those of the first run of the fixed flow on the same layout. The
+hand-off views (``make views``, each corner in a session of its own) were
+written from the same finish.
+
 ``runs/signoff.csv`` holds the run's main figures, written by
 ``signoff run --record``; the record check compares later runs with it.
 Figures of the whole run (``build/signoff/comp_engine/report.json``), both
