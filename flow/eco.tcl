@@ -17,6 +17,15 @@ proc eco_extract {odb corner stem} {
   return $::env(ECO_EXTRACT_SPEF)
 }
 
+# Report a database's extracted timing in a session of its own
+# The result is judged from the written database and its SPEF alone, as the finish reads them.
+proc eco_check {odb label} {
+  set ::env(ECO_CHECK_ODB) $odb
+  set ::env(ECO_CHECK_LABEL) $label
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(FLOW_DIR)/eco_check.tcl >@ stdout 2>@ stderr
+}
+
 # Print slack and electrical misses of each corner
 proc eco_report {label} {
   foreach corner $::env(CORNERS) {
@@ -54,11 +63,30 @@ eco_report "routed"
 
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
-# Repair stays off by default: on route 1 its rerouted reset nets cost 8 ns of setup at ss.
-set repair [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : 0}]
+set repair [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : 1}]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
+# Find the SRAM inputs that break an antenna rule
+# The diode rounds leave a few long met3 runs into SRAM address pins over the limit. A buffer
+# beside each such pin gives it a short net of its own.
+set antenna_pins {}
+if {$repair} {
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_routed.log
+  set stream [open $::env(REPORTS_DIR)/eco_antennas_routed.log]
+  set pin ""
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line match name master]} {
+      set pin [expr {[string match "sky130_sram*" $master] ? $name : ""}]
+    } elseif {[string match "*VIOLATED*" $line] && $pin ne "" && $pin ni $antenna_pins} {
+      lappend antenna_pins $pin
+    }
+  }
+  close $stream
+  puts "eco: [llength $antenna_pins] SRAM pins break an antenna rule"
+}
+
 if {!$repair || ([sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin
-                 && $misses == 0)} {
+                 && $misses == 0 && $antenna_pins eq {})} {
   puts [expr {$repair ? "eco: nothing to repair" : "eco: repair off (ECO_REPAIR), database unchanged"}]
   file copy -force $routed $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -86,9 +114,48 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set pins_before [$net getName] [eco_pins $net] }
 }
 
+# Keep the registers and clock gates at their sizes
+# A resized register moves its reset and scan pins, and their nets, up to 1.2 mm wide, are then
+# routed again with detours (route-1: a reset net from 0.69 to 1.17 pF and 4.5 ns to one pin).
+# Barring the sequential cells leaves their nets free for buffering, which dont_touch does not.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__edf*
+  */sky130_fd_sc_hd__sedf* */sky130_fd_sc_hd__dl[rxl]* */sky130_fd_sc_hd__dlclkp* */sky130_fd_sc_hd__sdlclkp*}]
+
 # Repair slew, capacitance, setup and hold
 remove_fillers
 global_route -start_incremental
+
+# Buffer the SRAM pins found above
+set micron [$block getDbUnitsPerMicron]
+set count 0
+foreach name $antenna_pins {
+  set iterm [$block findITerm $name]
+  set macro [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set step [expr {8 * $micron}]
+  set edges [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] \
+                  [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}]]
+  switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+    0 { set x [expr {[$macro xMin] - $step}] }
+    1 { set x [expr {[$macro xMax] + $step}] }
+    2 { set y [expr {[$macro yMin] - $step}] }
+    3 { set y [expr {[$macro yMax] + $step}] }
+  }
+  set net_name [[$iterm getNet] getName]
+  set load {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[get_full_name $pin] eq $name} { set load $pin }
+  }
+  if {$load eq {}} { error "eco: pin $name not found on $net_name" }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net_name -load_pins $load \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name eco_antenna_$count -net_name eco_antenna_net_$count
+  incr count
+}
+puts "eco: $count antenna buffers inserted"
+
 set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 10}]
 set cap_margin [expr {[env_var_exists_and_non_empty ECO_CAP_MARGIN] ? $::env(ECO_CAP_MARGIN) : 10}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
@@ -98,11 +165,15 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # Legalize only the new and resized cells
 # Unchanged cells are locked for the placer and placed again after it, so that the routes
 # around them stay valid.
+set wanted [dict create]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [eco_state $inst]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [eco_state $inst]} {
+    dict set wanted $name [$inst getLocation]
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -111,6 +182,24 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Report how far legalization moved the changed cells
+set far 0
+set worst 0.0
+foreach name [dict keys $wanted] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  lassign [dict get $wanted $name] x y
+  lassign [$inst getLocation] x_placed y_placed
+  set distance [expr {(abs($x_placed - $x) + abs($y_placed - $y)) / double([$block getDbUnitsPerMicron])}]
+  set worst [expr {max($worst, $distance)}]
+  if {$distance > 20} {
+    incr far
+    puts [format "eco: %s moved %.1f um by legalization" $name $distance]
+  }
+}
+puts [format "eco: %d changed cells, %d moved over 20 um by legalization, worst %.1f um" \
+  [dict size $wanted] $far $worst]
 
 # Count the changed cells
 set added 0
@@ -233,7 +322,7 @@ eco_detailed_route $block $route_args
 
 # Repair antennas on the new routes
 # Congestion is allowed here, as the incremental global route left some.
-for {set round 1} {$round <= 1 && [repair_antennas -allow_congestion]} {incr round} {
+for {set round 1} {$round <= 3 && [repair_antennas -allow_congestion]} {incr round} {
   eco_unroute_slivers $block
   eco_detailed_route $block $route_args
 }
@@ -255,6 +344,6 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Extract the result and report it
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [eco_extract $::env(RESULTS_DIR)/5_route.odb $corner 5_route]
+  eco_extract $::env(RESULTS_DIR)/5_route.odb $corner 5_route
 }
-eco_report "after the ECO"
+eco_check 5_route.odb "after the ECO"

@@ -129,6 +129,8 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 
 `flow/global_route.tcl` sets the layer adjustments (0.35, 0.25, 0.1 and 0.1 on met1 to met4) just before global routing, where the placer can't read them. `flow/post_global_route.tcl` repairs antennas with a 30% ratio margin and writes the guides again. Global routing must end without overflow, or the flow stops there; repair at global route runs with the flow's incremental routes, and antenna repair takes up to five rounds. Detailed routing runs to the router's own end, with up to three more antenna rounds. Every design-rule repair runs with 20% slew and capacitance margins (`SLEW_MARGIN`, `CAP_MARGIN`). Metal fill follows the platform's density rules. The platform's KLayout technology file maps no fill layer, so the finish streams with a copy (`scripts/gds_fill_layers.py`) that puts met1 to met5 fill on datatype 28 of the kit's layers, and `scripts/gds_fill_check.py` compares every fill rectangle of the DEF with the GDS.
 
-`flow/eco.tcl` is the timing ECO stage between detailed routing and the finish. It extracts the routed database at each corner with the kit's calibre rules in an openroad session of its own (`flow/eco_extract.tcl`), because OpenRCX rewrites the wires of the database it has loaded and the router then reads merged turns as slanted wires (DRT-1010, `tests/cases/eco_drt`). The ECO session reads the SPEF and reports setup, hold, slew and capacitance. With `ECO_REPAIR=1` it also repairs them, legalizes with the unchanged cells locked, unroutes the nets of every added, moved or resized cell and the nets with a pin across a router tile edge (DRT-1231), routes them again globally and in detail, repairs antennas, places the fillers again and extracts once more. The repair is off by default: on route-1 it routed clean but left setup at ss at -8.97 ns, through rerouted reset nets, for a cause not yet found. With the repair off it copies `5_3_fillcell.odb` to `5_route.odb`.
+`flow/eco.tcl` is the timing ECO stage between detailed routing and the finish. It extracts the routed database at each corner with the kit's calibre rules in an openroad session of its own (`flow/eco_extract.tcl`), because OpenRCX rewrites the wires of the database it has loaded and the router then reads merged turns as slanted wires (DRT-1010, `tests/cases/eco_drt`). The ECO session reads the SPEF and reports setup, hold, slew and capacitance. It buffers each SRAM input that still breaks an antenna rule at the pin, then repairs slew, capacitance, setup and hold with the sequential cells barred from resizing, legalizes with every unchanged cell locked, unroutes the nets of every added, moved or resized cell and the nets with a pin across a router tile edge (DRT-1231), routes them again globally and in detail, repairs antennas for up to three rounds, places the fillers again, extracts once more and reports the result from a fresh session (`flow/eco_check.tcl`). `ECO_REPAIR=0` turns the repair off, and the stage then copies `5_3_fillcell.odb` to `5_route.odb`.
+
+The first repair on route-1 left setup at ss at -8.97 ns. Two causes were found in the repaired database. Setup repair had upsized registers, so their reset nets of 30 pins over 1.2 mm were routed again with detours (one from 0.69 to 1.17 pF, with 4.5 ns to a single pin). A clkbuf_1 that repair put on a long read-data wire drove 0.71 pF after routing (8.4 ns). The stage now bars the sequential cells from resizing. The second cause remains: repair sizes a new net by wire load, not by its route, and legalization can move a new buffer far from where repair put it (on route-2 a clkbuf_1 went 109 um to the edge of an SRAM and then drove 750 um of wire at 2.8 ns of slew). The stage lists every changed cell that legalization moved over 20 um.
 
 `make views` runs `scripts/views.sh`, which writes the hand-off views into `build/views`: GDS, abstract LEF, Liberty at ss, tt and ff, each from a session of its own, netlist, SPEF at each corner and the plain SDC of each mode. `build/views/rebuilt` holds the LEF and Liberty in the form committed under `views/`, which every whole sign-off run compares.
