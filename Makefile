@@ -60,10 +60,12 @@ own-clock-tree: finish
 
 own-utilization: utilization
 
+# The last stage is the routed layout before the ECO stage's repair, with the ECO stage's extraction
+ROUTED_SPEF = $(FLOW_BUILD_ABS)/objects/sky130hd/comp_engine/base/5_3_fillcell_slow.spef
 own-stage-margins: finish
 	mkdir -p $(OWN)/stages
 	for stage in place cts grt final; do \
-	  spef=; [ $$stage = final ] && spef=$(FINAL_SPEF); \
+	  spef=; [ $$stage = final ] && spef=$(ROUTED_SPEF); \
 	  STAGE=$$stage OUT=$(OWN)/stages/$$stage.slack SPEF=$$spef \
 	    openroad -no_init -threads 4 -exit scripts/stage_margins.tcl || exit 1; \
 	done

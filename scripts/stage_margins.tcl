@@ -4,7 +4,7 @@ set stage_databases {
   place 3_place.odb
   cts 4_cts.odb
   grt 5_1_grt.odb
-  final 6_final.odb
+  final 5_3_fillcell.odb
 }
 
 proc stop {message} {
