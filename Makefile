@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/comp_engine.toml
 include flow/flow.mk
 
 .PHONY: lint bench function ci ci-early check-flow-cases views signoff clean \
-	own-scan-shift own-reset-sim own-clock-tree own-utilization own-stage-margins own-rc-fit
+	proofs own-scan-shift own-reset-sim own-clock-tree own-utilization own-stage-margins own-rc-fit
 
 # Lint the RTL with the kit cells as black boxes
 lint:
@@ -21,6 +21,11 @@ bench:
 # Bench, coverage and mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
+
+# Proofs that the two surviving mutants change no port
+proofs:
+	tests/cases/ring_busy_proof/run.sh
+	tests/cases/zone_wait_proof/run.sh
 
 # Early sign-off on the globally placed database of ci-flow
 ci-early:

@@ -332,23 +332,55 @@ named:
      - ``aging``: stress scale 0 and a sparse image, so each band sum is
        added in whole and read back; seen to fail on a copy with the fault
    * - ``launch`` stuck at 0 in the ring ``busy`` term (ring_slave, line 84)
-     - Open. No test can kill it: it writes BUSY into byte 7 of a launched
-       packet, and the response writes the status over that byte 14 edges
-       later. ``tests/cases/ring_busy_proof`` holds an SBY proof of this on
-       the unit (two copies, multiclock, smtbmc with z3), but it does not
-       close yet. Its induction fails on the invariant that the control
-       registers of both copies are equal, because the clock-gate latches and
-       the sampled clocks of the multiclock model are left out of it, and the
-       planted busy-stuck-at-0 task did not end within 25 minutes at depth 72.
+     - Proved to change no output of the unit while ``scan_en`` is low. It
+       writes BUSY into byte 7 of a launched packet, and the response writes
+       the status over that byte 14 edges later, so no test can kill it.
+       ``tests/cases/ring_busy_proof/run.sh`` puts a gold and a mutant copy of
+       the unit in a miter and runs SBY with smtbmc and z3 on the multiclock
+       model. The induction holds every register of the two copies equal, with
+       the synchronizer stages and the clock-gate latches, except the marked
+       byte in the stage that the response counter names, and it keeps the
+       launched packet valid around that byte. The survivor task passed by
+       k-induction at depth 6 in 5 s. The observable task plants a busy term
+       that is never set and failed on ``ring_out_data`` at step 54 in 22 s. It
+       narrows its inputs to one command byte, a ``ring_clk`` edge every second
+       step and a pclk side in reset, because z3 gave no answer within 20
+       minutes without them. Both figures come from the run of ``run.sh`` on
+       the RTL of ``0aae9ef``. The proof assumes that both copies power up with
+       the same latch state and that ``scan_en`` stays low, as the comp_engine
+       interface requires in functional operation (section Ports). With
+       ``scan_en`` high the gates pass every edge, the request registers copy
+       the forwarding pipeline, and the mutant does change ``acc_wdata``.
    * - ``zone_wait_q[2]`` inverted in the ``zone_next_q`` load (gain_fetch,
        line 289)
-     - Open. The mutant loads ``zone_next_q`` in every cycle without a zone
-       read arriving, from the IR read data, which ``mem_ports`` holds from
-       the last zone read. It takes the next zone's gains one cycle after the
-       original does, and the zone read at pair 16 arrives long before the
-       shift at pair 31, so no port can show it. At the unit level with free
-       inputs it is not equivalent, so a proof needs the pair schedule of
-       ``frame_seq`` and the held read data of ``mem_ports`` as well. No proof
-       has been written.
+     - Proved to change no output of the unit, with ``ir_gain`` counted for
+       compensated pairs only. The mutant loads ``zone_next_q`` in every cycle
+       without a zone read arriving, from the IR read data, which the SRAM
+       wrapper holds from the last read. It takes the gains of a zone one cycle
+       after the original, and the read of pair 16 arrives long before the
+       shift at pair 31 of the same line.
+       ``tests/cases/zone_wait_proof/run.sh`` puts a gold and a mutant copy of
+       ``gain_fetch`` in a miter with the real ``frame_seq``, ``mem_ports`` and
+       IR gain wrappers, whose macros return free data at every step, and runs
+       SBY with smtbmc and z3. It checks every output of the unit at every
+       cycle, and ``ir_gain`` for every pair with ``pair_comp``. That the IR
+       gain of other pairs reaches no port rests on ``gain_apply``, whose lanes
+       select the bypassed code for them, and is not part of the proof. The
+       aging curves and the aging words are tied to zero to spare z3 the
+       products of the conversion, and Yosys checks in the same script that
+       they do not reach the zone gains or ``ir_gain`` and that the zone gains
+       reach no other output. The induction holds every other register of the
+       copies equal and adds four invariants. Pairs are counted only in a
+       frame. In the second half of a zone the read of pair 16 is in flight or
+       both copies hold its data. The current zone gains match once the read
+       after the frame-start point has arrived, and no pair is compensated
+       within 8 cycles of that point. The survivor task passed by k-induction
+       at depth 12 in 333 s. The observable task plants a load from the zone 0
+       read instead and failed on ``ir_gain`` at step 32 in 103 s. It starts
+       the sequencer just before a frame with compensation and the IR model on,
+       with both copies in their reset state, and sends one line of pairs,
+       because from reset a whole frame of 1,036,800 pairs comes before the
+       first compensated pair. Both figures come from the run of ``run.sh`` on
+       the RTL of ``0aae9ef``.
    * - A low partial-product bit of lane 5 (gain_lane), from an earlier draw
      - None found. It changes a sum bit below the rounding.

@@ -43,6 +43,12 @@ function_start=$SECONDS
   echo $? > "$LOGS/function.status" ) &
 function_pid=$!
 
+# Start the mutant proofs beside the flow
+echo "ci: proofs: tests/cases/ring_busy_proof/run.sh, tests/cases/zone_wait_proof/run.sh"
+proofs_start=$SECONDS
+( tests/cases/ring_busy_proof/run.sh && tests/cases/zone_wait_proof/run.sh ) > "$LOGS/proofs.log" 2>&1 &
+proofs_pid=$!
+
 # Run the flow to global placement and the checks on it
 step flow make ci-flow NUM_CORES="$FLOW_JOBS"
 step floorplan_check make check-floorplan NUM_CORES="$FLOW_JOBS"
@@ -61,6 +67,11 @@ wait "$function_pid"
 function_status=$(cat "$LOGS/function.status" 2>/dev/null || echo 1)
 account function "$function_status" $((SECONDS - function_start))
 grep -E '^(PASS|FAIL|OPEN) |^SIGNOFF |figures:' "$LOGS/function.log" || true
+
+# Collect the proofs
+wait "$proofs_pid"
+account proofs $? $((SECONDS - proofs_start))
+grep -E '_proof: (PASS|FAIL)' "$LOGS/proofs.log" || true
 
 echo
 if [ "$failed" -gt 0 ]; then
