@@ -79,9 +79,12 @@ own-stage-margins: finish
 own-rc-fit: finish
 	LAYER_RC=flow/layer_rc.tcl ODB=$(FINAL_ODB) openroad -no_init -threads 4 -exit scripts/rc_fit.tcl
 
-# Whole sign-off: the layout, the views, the sign-off command and the project's own checks
+# Whole sign-off: the layout, the views, the sign-off command and the project's own checks.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run whose
+# figures become the new reference of the record check (a release run after a flow change)
+SIGNOFF_FLAGS ?=
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/comp_engine; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/comp_engine; \
 	status=$$?; \
 	scripts/own_checks.sh || status=1; \
 	exit $$status
