@@ -76,8 +76,9 @@ own-stage-margins: finish
 	done
 	python3 scripts/stage_margins.py --slacks $(OWN)/stages --margins flow/stage_margins.tcl
 
+# The routed layout before the ECO stage's repair, where every net has its global-route estimate
 own-rc-fit: finish
-	LAYER_RC=flow/layer_rc.tcl ODB=$(FINAL_ODB) openroad -no_init -threads 4 -exit scripts/rc_fit.tcl
+	LAYER_RC=flow/layer_rc.tcl ODB=$(FLOW_RESULTS)/5_3_fillcell.odb openroad -no_init -threads 4 -exit scripts/rc_fit.tcl
 
 # Whole sign-off: the layout, the views, the sign-off command and the project's own checks.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run whose

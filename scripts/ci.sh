@@ -61,6 +61,7 @@ step reset_sim scripts/reset_sim.sh
 step reset_sim_cases tests/cases/reset_sim/run.sh
 step views_lef_cases tests/cases/views_lef/run.sh
 step gds_fill_cases tests/cases/gds_fill/run.sh
+step own_checks_cases tests/cases/own_checks/run.sh
 
 # Collect the function step
 wait "$function_pid"

@@ -3,14 +3,17 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-LOGS=build/own
-PENDING=signoff/pending
+LOGS="${OWN_LOGS:-build/own}"
+PENDING="${OWN_PENDING:-signoff/pending}"
+MAKE_CMD="${OWN_MAKE:-make}"
 mkdir -p "$LOGS"
 failed=0
 open=0
 passed=0
 
-# Run one check; a miss listed in signoff/pending under its key counts as open
+# Run one check; a miss listed in signoff/pending under its key counts as open. A miss is a
+# 'NAME: FAIL' line in the check's log; a check that ends otherwise, or prints 'NAME: ERROR'
+# (it could not run: a missing file, a name that the parasitics lack), fails even when pending.
 check() {
   local key="$1"
   shift
@@ -22,7 +25,8 @@ check() {
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "PASS $key ($seconds s)"
-  elif [ -f "$PENDING" ] && grep -Eq "^$key[[:space:]]" "$PENDING"; then
+  elif [ -f "$PENDING" ] && grep -Eq "^$key[[:space:]]" "$PENDING" \
+       && grep -Eq '^[a-z_]+: FAIL' "$LOGS/$key.log" && ! grep -Eq '^[a-z_]+: ERROR' "$LOGS/$key.log"; then
     open=$((open + 1))
     echo "OPEN $key ($seconds s), pending: $(grep -E "^$key[[:space:]]" "$PENDING" | head -1 | sed -E 's/^[^[:space:]]+[[:space:]]+//')"
     tail -n 15 "$LOGS/$key.log" | sed 's/^/  /'
@@ -34,7 +38,7 @@ check() {
 }
 
 for name in ${OWN_CHECKS:-scan_shift reset_sim clock_tree utilization stage_margins rc_fit}; do
-  check "$name" make --no-print-directory "own-${name//_/-}"
+  check "$name" "$MAKE_CMD" --no-print-directory "own-${name//_/-}"
 done
 
 echo "own: $passed passed, $open open, $failed failed"

@@ -14,7 +14,7 @@ proc fail {message} {
 }
 
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
-set odb_name [setting ODB build/flow/results/sky130hd/comp_engine/base/6_final.odb]
+set odb_name [setting ODB build/flow/results/sky130hd/comp_engine/base/5_3_fillcell.odb]
 set odb [file normalize [expr {[info exists ::env(ODB)] ? $odb_name : "$root/$odb_name"}]]
 set grt_odb [file normalize [setting GRT_ODB [file join [file dirname $odb] 5_1_grt.odb]]]
 set rules [file normalize [setting RCX_RULES $flow_home/platforms/sky130hd/rcx_patterns.rules]]

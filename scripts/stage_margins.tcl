@@ -73,6 +73,9 @@ if {[catch {
   if {[llength $sram_libraries] == 0} { error "no SRAM Liberty in $tech_dir/sram" }
   foreach library $sram_libraries { read_liberty $library }
   read_db $odb
+  # Net names as the ECO stage's extraction writes them (flow/net_names.tcl), so that its SPEF
+  # annotates every net of the routed layout
+  source $root/flow/net_names.tcl
   source $layer_rc
 } message]} {
   stop $message

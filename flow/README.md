@@ -119,6 +119,10 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 
 `scripts/floorplan_check.tcl` prints PASS or FAIL for each floorplan and scan rule and exits non-zero on any failure or when it can't run. `tests/floorplan_check_cases.sh` breaks a copy of the floorplan for each case under `tests/cases/floorplan_*` (an SRAM turned by 90 degrees, a pixel pin on the east edge) and expects the check to fail on the named rule.
 
+## Own checks
+
+`scripts/own_checks.sh` runs the project's own checks at the end of `make signoff`: scan shift, reset simulation, clock tree, utilization, stage margins and the layer RC fit. A check that prints a `NAME: FAIL` line and is listed in `signoff/pending` counts as open; one that prints `NAME: ERROR`, crashes or ends without a FAIL line fails, pending or not (`tests/cases/own_checks`). The stage margins and the RC fit judge the routed layout before the ECO stage's repair (`5_3_fillcell.odb`, with the ECO stage's extraction for the margins), where every net still has its global-route estimate.
+
 ## Clock trees
 
 `flow/cts.tcl` runs before the tree builder. It splits every clock gate with more than 16 registers into copies of `sdlclkp_4` that share its enable and test enable, one for each placed group of 16 registers (`flow/clock_gates.tcl`), and takes the SRAM clock pins off pclk. The tree builder uses `clkbuf_8` and `clkbuf_16` with clusters of 20 registers within 60 um (`flow/cts.mk`).
