@@ -186,3 +186,25 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - 0 (router); kit deck clean
      - 0.452 (0.627 in the layout)
      - route-2
+   * - eco-1
+     - ``3950406`` (stage repair on since ``b807203``), on route-2's routed layout
+     - ECO stage: repair, route, extraction
+     - 78 cells changed
+     - -0.43 (stage's report, ss)
+     - -1.08 (stage's report, ss)
+     - +0.471 ss, +0.117 ff
+     - not run
+     - 0 (router)
+     - 0.452
+     - eco-1
+   * - release-1.0
+     - ``3950406``, fresh clone, empty build folder
+     - GDS, views, whole sign-off (SIGNOFF OPEN) and own checks
+     - 65,346 at synthesis, 62,169 in the layout
+     - -0.12 registers, -0.43 pixel outputs (sign-off, ss)
+     - -0.32 registers, -0.76 pixel outputs (sign-off, ss)
+     - registers met (+0.117); shift-mode pixel outputs -1.742
+     - 0
+     - 0 (router); kit deck clean
+     - 0.452 (0.628 in the layout)
+     - release-1.0
