@@ -174,6 +174,9 @@ foreach inst [$block getInsts] {
     dict set wanted $name [$inst getLocation]
     continue
   }
+  # Tie cells stay free: on the layout of run margins-1 a locked conb_1 lost its padding
+  # (padding.tcl) to a new cell put beside it, and the placement check stopped (DPL-0011)
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
