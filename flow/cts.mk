@@ -19,3 +19,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.15
 export TECH_HOLD_CELLS
+
+# STAGE_MARGINS=1 (flow/flow.mk): estimate wires with the layer RC fit from the clock tree on,
+# and repair setup to each stage's margin of flow/stage_margins.tcl (trial margins-1)
+ifeq ($(STAGE_MARGINS),1)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+endif

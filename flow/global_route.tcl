@@ -18,3 +18,10 @@ if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS) && [info commands stock_glo
     stock_global_route {*}$args
   }
 }
+
+# With STAGE_MARGINS=1, repair after global route to that stage's setup margin
+if {[env_var_equals STAGE_MARGINS 1]} {
+  source $::env(FLOW_DIR)/stage_margins.tcl
+  set ::env(SETUP_SLACK_MARGIN) $stage_margin(grt)
+  puts "global_route: setup margin $::env(SETUP_SLACK_MARGIN) ns (STAGE_MARGINS)"
+}

@@ -19,6 +19,11 @@ pixel_branch_pad 1.9e-9
 
 # Repair slew and load first, then timing with the delay cells released for hold
 repair_design_helper
+if {[env_var_equals STAGE_MARGINS 1]} {
+  source $::env(FLOW_DIR)/stage_margins.tcl
+  set ::env(SETUP_SLACK_MARGIN) $stage_margin(cts)
+  puts "post_cts: setup margin $::env(SETUP_SLACK_MARGIN) ns (STAGE_MARGINS)"
+}
 unset_dont_use $::env(TECH_HOLD_CELLS)
 repair_timing_helper
 detailed_placement

@@ -119,6 +119,10 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 
 `scripts/floorplan_check.tcl` prints PASS or FAIL for each floorplan and scan rule and exits non-zero on any failure or when it can't run. `tests/floorplan_check_cases.sh` breaks a copy of the floorplan for each case under `tests/cases/floorplan_*` (an SRAM turned by 90 degrees, a pixel pin on the east edge) and expects the check to fail on the named rule.
 
+## Stage margins
+
+`STAGE_MARGINS=1` (off by default) makes the clock-tree stage and every later stage estimate wires with the layer RC fit (`flow/layer_rc.tcl`, through ORFS's `LAYER_PARASITICS_FILE`) and repairs setup after the clock tree and after global route to the margins of `flow/stage_margins.tcl` (2.27 and 0.66 ns). Placement keeps the platform's values. It is the setting of run margins-1 (`runs/margins-1.rst`), which was run from the release's placement with the same edits written unconditionally; the switch itself has not yet been through a run.
+
 ## Own checks
 
 `scripts/own_checks.sh` runs the project's own checks at the end of `make signoff`: scan shift, reset simulation, clock tree, utilization, stage margins and the layer RC fit. A check that prints a `NAME: FAIL` line and is listed in `signoff/pending` counts as open; one that prints `NAME: ERROR`, crashes or ends without a FAIL line fails, pending or not (`tests/cases/own_checks`). The stage margins and the RC fit judge the routed layout before the ECO stage's repair (`5_3_fillcell.odb`, with the ECO stage's extraction for the margins), where every net still has its global-route estimate.
