@@ -208,3 +208,25 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - 0 (router); kit deck clean
      - 0.452 (0.628 in the layout)
      - release-1.0
+   * - margins-1
+     - side branch ``01bb0d8`` (on main as ``STAGE_MARGINS=1``, ``6614e36``), ECO stage of ``1205a6f``, from release-1.0's placement
+     - ECO stage and timing sign-off checks (``--only``)
+     - not counted
+     - -0.48 before the ECO, -0.85 after (ECO stage's report, ss)
+     - -0.80 before the ECO, -3.58 after (ECO stage's report, ss)
+     - +0.482 ss, +0.047 ff after the ECO
+     - 0
+     - 0 (router); 0 antenna nets
+     - 0.452
+     - margins-1
+   * - eco-2
+     - side branch ``27b7965``, on the routed layouts of release-1.0 and margins-1
+     - ECO stage, first of two rounds (the second stopped)
+     - not counted
+     - -2.12 and -2.33 (ECO stage's report, ss)
+     - -14.5 and -18.2
+     - +0.46 ss
+     - not run
+     - 0 (router)
+     - 0.452
+     - eco-2

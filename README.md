@@ -75,6 +75,28 @@ harness, which had counted two checks that stopped on errors as open (the
 release record gives their figures from a run of the corrected scripts on the
 release build).
 
+### After release 1.0
+
+The figures above are the release run's. Later commits on main:
+
+- `e8f9069` corrects the own-check harness (above);
+- `1205a6f` leaves tie cells free during the ECO stage's legalization, since
+  the stage stopped on a tie cell's padding on the layout of run margins-1;
+  it has not been run on the release layout, so `make` at the head may give
+  a slightly different ECO result there;
+- `6614e36` adds `STAGE_MARGINS=1`, off by default: the layer RC fit for
+  every estimate from the clock tree on and setup repair to the clock-tree
+  and global-route margins.
+
+Two trials, both from the release run's databases, are recorded and set
+aside. Run margins-1 (`STAGE_MARGINS=1`'s settings) took the routed layout's
+setup at ss from -1.373 to -0.480 ns before the ECO stage and left no
+antenna net, but the ECO stage then made setup worse (-0.846 ns at sign-off's
+timing checks), and the global-route margin missed three clock-gate enables
+(runs/margins-1.rst). Run eco-2 moved the far pixel port registers on the
+routed layout and made their outputs worse (runs/eco-2.rst); those registers
+have to be placed at their ports during placement.
+
 ## Targets and results
 
 Figures come from the release run unless the last column names another run;
