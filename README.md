@@ -48,7 +48,7 @@ apply: every sign-off timing run already sees the whole layout.
 | Register hold at ss, tt and ff in both modes (+0.117 ns worst); a port buffer on every switching port | pclk port skew 3.31 ns at ss against 0.5, because the pixel port registers sit on a short branch of their own; clock-pin slew 879.5 ps at tt on 131 pins of that branch |
 | Routing: no overflow, no router violation; drc and lvs pass, with the fill in the GDS | 2 reset nets over an antenna ratio |
 | Equivalence, RTL match, crossings, structure, IR drop 0.24%, power 145.7 mW | Utilization 28.2% against 45%, die area 4.92 mm2 against 3.76 mm2 |
-| ECO stage: repair on the extracted layout, routed to 0 violations (setup -1.373 to -0.431 ns in its own report) | Stage margins (0.700 ns shift against 0.3) and the layer RC fit (40.8% against 95%) miss, and the flow applies neither |
+| ECO stage: repair on the extracted layout, routed to 0 violations (setup -1.373 to -0.431 ns in its own report) | Stage margins (0.700 ns shift against 0.3) and the layer RC fit (40.8% against 95%) miss; the default flow applies neither (`STAGE_MARGINS=1` does, run margins-1) |
 | Hand-off views (`make views`), checked against the committed LEF and Liberty in the whole run; integrator's guide | Own checks open: clock tree (2.36 ns to the output registers against 2 ns), utilization, stage margins, RC fit |
 | Both surviving mutants proved unable to change a port under the assumptions that doc/testplan.rst states (SBY with z3; `make proofs`, in CI) | The bench takes 42 to 49 s against its 40 s aim |
 
