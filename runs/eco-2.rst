@@ -10,8 +10,8 @@ result) on two routed layouts.
   than 150 um from it, before the repair.
 * Every input pin that breaks an antenna rule gets a buffer beside it, not
   only SRAM pins.
-* Tie cells are left free during legalization: on the first layout a locked
-  ``conb_1`` lost its padding to a new cell beside it (DPL-0011 on
+* Tie cells are left free during legalization: on margins-1's layout a
+  locked ``conb_1`` lost its padding to a new cell beside it (DPL-0011 on
   ``u_aging3.u_macro_20``, placement check failed), and the change cleared
   it.
 
