@@ -25,3 +25,9 @@ export TECH_HOLD_CELLS
 ifeq ($(STAGE_MARGINS),1)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 endif
+
+# PCLK_TREE=own (flow/flow.mk): the tree builder builds ring_clk only, and post_cts.tcl builds the
+# pclk tree with flow/pclk_tree.tcl
+ifeq ($(PCLK_TREE),own)
+CTS_ARGS += -clk_nets {ring_clk}
+endif

@@ -51,6 +51,11 @@ source $::env(FLOW_DIR)/routing_layers.tcl
 source $::env(FLOW_DIR)/global_route.tcl
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
+# Estimate every net from its placement before the extracted parasitics are read: the SPEF then
+# replaces the estimate of every routed net, and the repair has an estimate for each net that it
+# creates or changes. Without one, the repair of the release run timed such nets with wire load
+# models (EST-0027).
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef($corner)
 }

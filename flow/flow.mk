@@ -42,17 +42,21 @@ KIT_FILES = $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef
 
 FLOW_HOOKS_FLOORPLAN = $(addprefix $(FLOW_ROOT)/flow/,geometry.tcl patterns.tcl floorplan.tcl pins.tcl scan.tcl \
 	macros.tcl tapcell.tcl pdn.tcl routing_layers.tcl)
-FLOW_HOOKS_PLACE = $(addprefix $(FLOW_ROOT)/flow/,global_place.tcl band_registers.tcl stitch.tcl checks.tcl padding.tcl \
+FLOW_HOOKS_PLACE = $(addprefix $(FLOW_ROOT)/flow/,global_place.tcl band_registers.tcl port_registers.tcl stitch.tcl checks.tcl padding.tcl \
 	detail_place_post.tcl)
 FLOW_HOOKS_CTS = $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_gates.tcl post_cts.tcl clock_pins.tcl sram_clock.tcl pixel_clock.tcl padding.tcl \
-	stage_margins.tcl layer_rc.tcl)
+	stage_margins.tcl layer_rc.tcl pclk_tree.tcl)
 FLOW_HOOKS_GRT = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl post_global_route.tcl routing_layers.tcl padding.tcl \
 	stage_margins.tcl)
 SCAN_STITCH ?= 1
 FLOW_SETTINGS = SCAN_STITCH=$(SCAN_STITCH)
-# Stage margins and the layer RC fit in the clock-tree and global-route repair (flow/cts.mk)
-STAGE_MARGINS ?= 0
+# Stage margins and the layer RC fit in the clock-tree and global-route repair (flow/cts.mk);
+# on by default from run route-3, off (0) for the flow of the release run
+STAGE_MARGINS ?= 1
 export STAGE_MARGINS
+# pclk tree: the tree builder's (builder) or the flow's own (own, flow/pclk_tree.tcl)
+PCLK_TREE ?= builder
+export PCLK_TREE
 # Macro arrangement (flow/geometry.tcl)
 FLOORPLAN_VARIANT ?= east
 export FLOORPLAN_VARIANT
@@ -81,7 +85,7 @@ $(FLOW_KEYS)/place.key: $(FLOW_KEYS)/floorplan.key FORCE
 $(FLOW_KEYS)/cts.key: $(FLOW_KEYS)/place.key FORCE
 	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/place.key \
 		--files $(FLOW_ROOT)/flow/cts.mk $(FLOW_ROOT)/constraints/comp_engine.sdc $(FLOW_HOOKS_CTS) \
-		--text "STAGE_MARGINS=$(STAGE_MARGINS)"
+		--text "STAGE_MARGINS=$(STAGE_MARGINS)" "PCLK_TREE=$(PCLK_TREE)"
 
 $(FLOW_KEYS)/grt.key: $(FLOW_KEYS)/cts.key FORCE
 	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/cts.key \

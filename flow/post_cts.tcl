@@ -1,5 +1,9 @@
 # Timing repair after the clock tree
 
+# PCLK_TREE=own: the flow builds the pclk tree itself (the tree builder built ring_clk only)
+if {[env_var_equals PCLK_TREE own]} {
+  source $::env(FLOW_DIR)/pclk_tree.tcl
+}
 source $::env(FLOW_DIR)/clock_pins.tcl
 source $::env(FLOW_DIR)/sram_clock.tcl
 source $::env(FLOW_DIR)/pixel_clock.tcl
@@ -15,7 +19,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-pixel_branch_pad 1.9e-9
+# The branch aims at the smaller of the tree's mean and this limit: the specification's 2 ns
+# less a step with the tree builder's tree, whose mean is far above it; with the flow's own
+# tree, whose mean is lower, the mean itself within 2.7 ns, so that signoff's port skew holds
+pixel_branch_pad [expr {[env_var_equals PCLK_TREE own] ? 2.7e-9 : 1.9e-9}]
 
 # Repair slew and load first, then timing with the delay cells released for hold
 repair_design_helper

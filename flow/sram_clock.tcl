@@ -39,6 +39,7 @@ proc leaf_buffers {block clock_net} {
 # A new buffer beside the pin shares its input with the nearest leaf buffer, so the macro
 # sees the same number of tree levels as the registers around it.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set leaves [leaf_buffers $block [$block findNet pclk]]
 if {[llength $leaves] == 0} { error "post_cts: no leaf buffers found on pclk" }
 set count 0
@@ -72,14 +73,16 @@ foreach entry $::sram_clock_pins {
   if {$pin_x - [$macro_box xMin] < $gap} { set x [expr {[$macro_box xMin] - $gap}] }
   if {[$macro_box xMax] - $pin_x < $gap} { set x [expr {[$macro_box xMax] + $gap}] }
 
+  # Beside a leaf inverter (PCLK_TREE=own) the leaf's input is the inverted clock: invert it again
   set name "sram_clock_buffer_$count"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set master [expr {[string match *clkinv* [[$nearest getMaster] getName]] ? $inverter_master : $buffer_master}]
+  set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   set net [odb::dbNet_create $block "sram_clock_$count"]
   $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
+  [$buffer findITerm [expr {$master eq $inverter_master ? "Y" : "X"}]] connect $net
   $iterm connect $net
   puts "post_cts: $inst_name/$pin_name on $name, fed beside [$nearest getName] ([expr {$best / $dbu}] um away)"
   incr count

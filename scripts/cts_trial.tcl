@@ -25,6 +25,7 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__clkd
 # Build the tree and hang the pins as the flow does
 source $::env(FLOW_DIR)/cts.tcl
 clock_tree_synthesis {*}$::env(CTS_ARGS)
+if {[info exists ::env(PCLK_TREE)] && $::env(PCLK_TREE) eq "own"} { source $::env(FLOW_DIR)/pclk_tree.tcl }
 source $::env(FLOW_DIR)/clock_pins.tcl
 source $::env(FLOW_DIR)/sram_clock.tcl
 
