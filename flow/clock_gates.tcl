@@ -5,7 +5,9 @@
 # that drives its enable. Split each gate into copies that share its enable and test enable,
 # one for each placed group of at most gate_group_size registers, so that every gated
 # register sits one cell below the gate's clock pin.
-set gate_group_size 16
+# With the flow's own pclk tree (PCLK_TREE=own) a gate drives its registers without a subtree,
+# and at most 8 keep the clock pins' slew near 130 ps at tt (sdlclkp_4 into 40 fF)
+set gate_group_size [expr {[info exists ::env(PCLK_TREE)] && $::env(PCLK_TREE) eq "own" ? 8 : 16}]
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 

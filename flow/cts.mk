@@ -28,6 +28,7 @@ endif
 
 # PCLK_TREE=own (flow/flow.mk): the tree builder builds ring_clk only, and post_cts.tcl builds the
 # pclk tree with flow/pclk_tree.tcl
+# (without -repair_clock_nets, which would buffer the unbuilt pclk net as a long wire)
 ifeq ($(PCLK_TREE),own)
-CTS_ARGS += -clk_nets {ring_clk}
+CTS_ARGS := $(filter-out -repair_clock_nets,$(CTS_ARGS)) -clk_nets {ring_clk}
 endif

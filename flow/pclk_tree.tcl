@@ -80,7 +80,7 @@ proc pclk_tree_driver {block master name pins} {
 # Sinks on the pclk net
 set sinks {}
 foreach iterm [$pclk_net getITerms] {
-  if {[$iterm isInputSignal]} { lappend sinks [list [$iterm getInst] $iterm] }
+  if {[$iterm getIoType] eq "INPUT"} { lappend sinks [list [$iterm getInst] $iterm] }
 }
 if {[llength $sinks] == 0} { error "pclk_tree: pclk has no sinks" }
 
@@ -115,11 +115,11 @@ while {[llength $current] > $pclk_tree_fanout} {
 set inverters [expr {$level + 1}]
 set root_master [expr {$inverters % 2 ? $level_master : $root_buffer_master}]
 set pins [lmap item $current { lindex $item 1 }]
-set root [pclk_tree_driver $block $root_master pclk_tree_root $pins]
-[$root findITerm A] connect $pclk_net
+set pclk_root [pclk_tree_driver $block $root_master pclk_tree_root $pins]
+[$pclk_root findITerm A] connect $pclk_net
 if {$root_master eq $level_master} { incr inverters }
 if {$inverters % 2} { error "pclk_tree: odd number of inversions ($inverters)" }
 
 global_connect
 detailed_placement
-puts "pclk_tree: [llength $sinks] sinks, cells per level from the leaves [join $counts {, }], root [[$root getMaster] getName], $inverters inversions"
+puts "pclk_tree: [llength $sinks] sinks, cells per level from the leaves [join $counts {, }], root [[$pclk_root getMaster] getName], $inverters inversions"
