@@ -81,6 +81,8 @@ The channels come from global routes (runs/grt-1.rst to runs/grt-4.rst). The SRA
 
 After global placement, `flow/band_registers.tcl` moves each wrapper register (read data and macro inputs) next to the SRAM pin that it reads or drives, just outside the halo, and detailed placement legalizes it into the band. An SRAM output drives only about 27.6 fF, about 120 um of met3. Region constraints for the bands made global placement diverge (GPL-0307), so they are not used.
 
+`flow/port_registers.tcl` then moves each pixel port register that global placement left more than 500 um from its port to the port's row, at the median distance from the west edge of the other pixel port registers, and an output's buffers beside the port. Global placement leaves a register whose output also feeds logic elsewhere at the centre of its loads: on the release run the `pix_out_eol` and `pix_out_sof` registers stood 1.26 mm from their ports. Moving all 126 port paths to their port rows congested the strip by the ports, and global routing stopped there once the antenna repair had added its diodes (GRT-0232, first start of run route-3); four paths move now.
+
 Utilization is the standard-cell area, taps included, over the core area open to standard cells. The open area is the rows left after cutting around each SRAM and its halo, less the routing-only blockages. `flow/floorplan.tcl` sums the synthesized cell area with every flop at its scan twin's size, and grows the core from the smallest one until the utilization reaches 45%. Taps take about 1.7% of the rows. When the cells need less than the smallest core offers, the arrangement sets the core and the flow prints a warning. That is the case now: the channels, the west strip and the halo were widened after global routes overflowed (runs/grt-1.rst to runs/grt-4.rst), and utilization at the floorplan is 28.2% (floorplan of trial F).
 
 The pixel pins stand on the west edge beside row 3 on met3, lane by lane, with each lane's ten input bits next to its ten output bits. The ring and scan pins stand on met2 along the south edge of the west strip.
@@ -121,7 +123,7 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 
 ## Stage margins
 
-`STAGE_MARGINS=1` (off by default) makes the clock-tree stage and every later stage estimate wires with the layer RC fit (`flow/layer_rc.tcl`, through ORFS's `LAYER_PARASITICS_FILE`) and repairs setup after the clock tree and after global route to the margins of `flow/stage_margins.tcl` (2.27 and 0.66 ns). Placement keeps the platform's values. It is the setting of run margins-1 (`runs/margins-1.rst`), which was run from the release's placement with the same edits written unconditionally; the switch itself has not yet been through a run.
+`STAGE_MARGINS=1` (on by default since run route-3) makes the clock-tree stage and every later stage estimate wires with the layer RC fit (`flow/layer_rc.tcl`, through ORFS's `LAYER_PARASITICS_FILE`) and repairs setup after the clock tree and after global route to the margins of `flow/stage_margins.tcl` (2.27 and 0.90 ns). Placement keeps the platform's values. Run margins-1 (`runs/margins-1.rst`) tried it first, from the release's placement, with a global-route margin of 0.66 ns that three clock-gate enables escaped. `STAGE_MARGINS=0` gives the flow of the release run.
 
 ## Own checks
 
@@ -130,6 +132,8 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 ## Clock trees
 
 `flow/cts.tcl` runs before the tree builder. It splits every clock gate with more than 16 registers into copies of `sdlclkp_4` that share its enable and test enable, one for each placed group of 16 registers (`flow/clock_gates.tcl`), and takes the SRAM clock pins off pclk. The tree builder uses `clkbuf_8` and `clkbuf_16` with clusters of 20 registers within 60 um (`flow/cts.mk`).
+
+`PCLK_TREE=own` (off by default) builds the pclk tree without the tree builder (`flow/pclk_tree.tcl`, from `flow/post_cts.tcl`): leaf `clkinv_8` cells of at most 16 sinks, levels of `clkinv_16` with at most four loads each, and a `clkbuf_16` or `clkinv_16` root at the centre, so that every sink sees an even number of inversions; groups are made by splitting along the longer side. Clock gates then drive at most 8 registers each without a subtree, the tree builder builds ring_clk only and without its clock-net repair, an SRAM clock pin beside a leaf inverter gets a `clkinv_8`, and the pixel branch aims at the tree's mean up to 2.7 ns. At ss it takes the pclk mean from 4.37 to 3.38 ns on the release placement before repair (runs/cts-2.rst).
 
 `flow/post_cts.tcl` then puts a `clkbuf_16` just inside each clock pin (`flow/clock_pins.tcl`), drives each SRAM clock pin from its own `clkbuf_8` fed beside the nearest leaf buffer (`flow/sram_clock.tcl`), moves the pixel port registers onto a branch of their own from the pin buffer (`flow/pixel_clock.tcl`: a `clkbuf_16` among them and a `clkbuf_8` or a copy of the clock gate for each group of 16), repairs the clock nets again, reads the SDC again with `::clock_tree_built` set, delays the pixel branch toward the tree's mean arrival but no later than 1.9 ns at ss, and repairs design rules, setup and hold. The pixel budgets count from the pclk pin, so the insertion delay to the output registers comes out of the output budget. `SKIP_CTS_REPAIR_TIMING=1` keeps the stock repair from running before the constraints are read against the tree. `scripts/clock_tree.tcl` measures each tree at one corner per session.
 
