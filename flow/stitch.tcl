@@ -79,6 +79,25 @@ dict for {clock chains} $chain_plan {
 
     # Connect scan_in, each flop's Q to the next scan input, and the last Q to scan_out
     lassign [port_side_net $block "scan_in\[$chain\]" input] net -
+    # Give an unbuffered scan input a buffer of its own: buffer_ports skips an input that drives
+    # nothing, as every scan input does before stitching. Run route-3 left scan_in[0] without
+    # one; in the release run a repair buffer had stood there by chance.
+    set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$net eq [$in_bterm getNet]} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] "scan_in_buffer_$chain"]
+      set chain_net [odb::dbNet_create $block "scan_in_chain_$chain"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $chain_net
+      set core [$block getCoreArea]
+      set pin [lindex [[lindex [$in_bterm getBPins] 0] getBoxes] 0]
+      set width [[$buffer getMaster] getWidth]
+      set height [[$buffer getMaster] getHeight]
+      set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $chain_net
+    }
     foreach inst $members {
       [$inst findITerm SCD] connect $net
       set net [[$inst findITerm Q] getNet]
