@@ -12,7 +12,8 @@ open=0
 passed=0
 
 # Run one check; a miss listed in signoff/pending under its key counts as open. A miss is a
-# 'NAME: FAIL' line in the check's log; a check that ends otherwise, or prints 'NAME: ERROR'
+# 'NAME: FAIL' or 'NAME: LABEL: FAIL' line in the check's log (rc_fit names the RC file it
+# judges); a check that ends otherwise, or prints 'NAME: ERROR'
 # (it could not run: a missing file, a name that the parasitics lack), fails even when pending.
 check() {
   local key="$1"
@@ -26,7 +27,7 @@ check() {
     passed=$((passed + 1))
     echo "PASS $key ($seconds s)"
   elif [ -f "$PENDING" ] && grep -Eq "^$key[[:space:]]" "$PENDING" \
-       && grep -Eq '^[a-z_]+: FAIL' "$LOGS/$key.log" && ! grep -Eq '^[a-z_]+: ERROR' "$LOGS/$key.log"; then
+       && grep -Eq '^[a-z_]+: ([^ ]+: )?FAIL' "$LOGS/$key.log" && ! grep -Eq '^[a-z_]+: ERROR' "$LOGS/$key.log"; then
     open=$((open + 1))
     echo "OPEN $key ($seconds s), pending: $(grep -E "^$key[[:space:]]" "$PENDING" | head -1 | sed -E 's/^[^[:space:]]+[[:space:]]+//')"
     tail -n 15 "$LOGS/$key.log" | sed 's/^/  /'

@@ -13,13 +13,14 @@ case "${!#}" in
   own-listed-error) echo "listed_error: ERROR the parasitics lack 13 drivers"; exit 1 ;;
   own-listed-miss) echo "listed_miss: FAIL 28.2% is outside 40% to 50%"; exit 1 ;;
   own-listed-crash) echo "Segmentation fault"; exit 139 ;;
+  own-listed-labelled-miss) echo "listed_labelled_miss: layer_rc.tcl: FAIL (needs 95% of nets within 10%)"; exit 1 ;;
   own-unlisted-miss) echo "unlisted_miss: FAIL 2.36 ns over 2.0 ns"; exit 1 ;;
   own-good) echo "good: PASS"; exit 0 ;;
 esac
 exit 3
 STUB
 chmod +x "$work/make"
-printf 'listed_error   a reason\nlisted_miss    a reason\nlisted_crash   a reason\n' > "$work/pending"
+printf 'listed_error   a reason\nlisted_miss    a reason\nlisted_crash   a reason\nlisted_labelled_miss   a reason\n' > "$work/pending"
 
 status=0
 expect() {
@@ -37,6 +38,7 @@ expect() {
 }
 expect good PASS
 expect listed_miss OPEN
+expect listed_labelled_miss OPEN
 expect listed_error FAIL
 expect listed_crash FAIL
 expect unlisted_miss FAIL
