@@ -230,3 +230,47 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - 0 (router)
      - 0.452
      - eco-2
+   * - cts-2
+     - ``scripts/cts_trial.tcl`` of ``c7a1db0`` and ``2e35ecc``, on release-1.0's placement
+     - clock trees only, before repair
+     - not counted
+     - not timed (pclk mean 4.372 ns with the tree builder, 3.381 ns with the flow's own tree, placement estimate, ss)
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 0.452
+     - cts-2
+   * - eco-3
+     - ECO stage of ``2e35ecc`` on a copy of margins-1's routed layout
+     - ECO stage
+     - not counted
+     - -0.49 after the ECO (ECO stage's report, ss)
+     - -1.28 after the ECO
+     - +0.486 ss, +0.047 ff
+     - not run
+     - 0 (router); 0 antenna nets
+     - 0.452
+     - eco-3
+   * - route-3
+     - ``2e35ecc``, empty build folder
+     - GDS, views, whole sign-off (SIGNOFF FAIL: rebuilt) and own checks
+     - 65,346 at synthesis, 62,169 in the layout
+     - -0.94 (sign-off, ss; +0.075 before the ECO stage)
+     - -0.94
+     - registers met (+0.101); shift-mode pixel outputs -1.605
+     - 0
+     - 0 (router); kit deck clean
+     - 0.452 (0.626 in the layout)
+     - route-3
+   * - route-3b
+     - ``2e35ecc`` with ``PCLK_TREE=own``, empty build folder
+     - detailed route; the ECO stage stopped (GRT-0703)
+     - 65,346 at synthesis
+     - -0.34 before the ECO stage (ECO stage's report, ss)
+     - -2.68
+     - +0.450 ss, +0.046 ff
+     - 0
+     - 0 (router)
+     - 0.452
+     - cts-2

@@ -13,9 +13,9 @@ built with OpenROAD-flow-scripts.
 
 ![Routed layout](runs/comp_engine_routed.png)
 
-The picture shows the routed layout of release 1.0 (runs/release-1.0.rst;
-met1 blue, met2 red, met3 green, met4 orange, met5 straps violet; the SRAMs'
-own met2 shows red inside them), drawn from its GDS by
+The picture shows the routed layout of run route-3 (runs/route-3.rst; met1
+blue, met2 red, met3 green, met4 orange, met5 straps violet; the SRAMs' own
+met2 shows red inside them), drawn from its GDS by
 `scripts/routed_picture.py`: the nine SRAMs in two columns against a 40 um
 east channel, the 200 um column channel between them, and standard cells on
 the 250 um west strip, in the row-3 slot and in bands along the SRAM data
@@ -23,33 +23,45 @@ edges.
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is the whole build and sign-off
-of commit `3950406` from a fresh clone with an empty build folder
-(`make signoff SIGNOFF_FLAGS=--record`, 162 minutes on 8 threads, record
-runs/release-1.0.rst). It ends in **SIGNOFF OPEN**: 25 checks pass, and
-antenna, slack, clocks, electrical and the die-area goal are open, each in
-`signoff/pending` with its figure and cause. The figures below come from that
-run unless a row names another.
+The block is **not signed off**. The figures below come from run route-3,
+the whole build and sign-off of commit `2e35ecc` (`make signoff
+SIGNOFF_FLAGS=--record` with an empty build folder, 8 threads; record
+runs/route-3.rst), unless a row names another run. Release 1.0
+(runs/release-1.0.rst, commit `3950406`) is still the last release.
 
-The RTL is frozen at `0aae9ef`. The layout is route-2's (runs/route-2.rst),
-rebuilt by the release run, with the ECO stage's repair on the extracted
-layout (runs/eco-1.rst). The floorplan stays at 28.2% utilization: three
-floorplan topologies at or near the specification's 45% outline overflowed
-in global routing (runs grt-1 to grt-3, grt-5 and grt-6), so utilization and
-the die-area goal are pending.
+Route-3 ends in **SIGNOFF FAIL**: 23 checks pass; antenna, slack, clocks,
+electrical and the die-area goal are open, each in `signoff/pending` with its
+figure and cause; and `rebuilt` failed, because `views/` still held the
+release's Liberty models, which the run's layout no longer matches. The
+commit that records the run puts the run's own views in `views/`. The lock
+check did not apply, because the run's worktree did not stand beside the
+locked limits; `signoff/comp_engine.limits.toml` is unchanged since the
+release run, where the lock check passed.
+
+The RTL is frozen at `0aae9ef`. The floorplan stays at 28.2% utilization:
+three floorplan topologies at or near the specification's 45% outline
+overflowed in global routing (runs grt-1 to grt-3, grt-5 and grt-6), so
+utilization and the die-area goal are pending.
+
+Against the release, route-3 places the four far pixel port registers at
+their ports, repairs setup to stage margins with the layer RC fit, and lets
+the ECO stage estimate the nets it makes. The routed layout met setup at ss
+before the ECO stage (+0.075 ns), pixel outputs and clock-gate enables
+included; the ECO stage's slew repair then routed one resized cell's net
+again with a detour, and that path fails by 0.939 ns.
 
 comp_engine is one flat level, so flat timing across a hierarchy does not
 apply: every sign-off timing run already sees the whole layout.
 
 | Closed | Open |
 | --- | --- |
-| Specification, interface, review tables, test plan; RTL frozen at `0aae9ef` | Setup at ss: 4 clock-gate enables at -0.123 ns, `pix_out_eol` and `pix_out_sof` at -0.431 ns; output hold in shift mode -1.742 ns on the 63 pixel outputs |
-| RTL, reference model, testbench (7 runs), coverage and mutants in CI; gatesim on both netlists; aging read-modify-write 5 cycles | 68 slew and 7 capacitance misses at ss (3 and 1 at tt) |
-| Register hold at ss, tt and ff in both modes (+0.117 ns worst); a port buffer on every switching port | pclk port skew 3.31 ns at ss against 0.5, because the pixel port registers sit on a short branch of their own; clock-pin slew 879.5 ps at tt on 131 pins of that branch |
-| Routing: no overflow, no router violation; drc and lvs pass, with the fill in the GDS | 2 reset nets over an antenna ratio |
-| Equivalence, RTL match, crossings, structure, IR drop 0.24%, power 145.7 mW | Utilization 28.2% against 45%, die area 4.92 mm2 against 3.76 mm2 |
-| ECO stage: repair on the extracted layout, routed to 0 violations (setup -1.373 to -0.431 ns in its own report) | Stage margins (0.700 ns shift against 0.3) and the layer RC fit (40.8% against 95%) miss; the default flow applies neither (`STAGE_MARGINS=1` does, run margins-1) |
-| Hand-off views (`make views`), checked against the committed LEF and Liberty in the whole run; integrator's guide | Own checks open: clock tree (2.36 ns to the output registers against 2 ns), utilization, stage margins, RC fit |
+| Specification, interface, review tables, test plan; RTL frozen at `0aae9ef` | Setup at ss: one endpoint at -0.939 ns after the ECO stage's re-route of a resized cell's net (+0.075 ns before the stage); output hold in shift mode -1.605 ns on the 63 pixel outputs |
+| RTL, reference model, testbench (7 runs), coverage and mutants in CI; gatesim on both netlists; aging read-modify-write 5 cycles | 23 slew and 3 capacitance misses at ss (3 and 1 at tt), most on that net; `scan_in[0]` without a port buffer (fixed in `213bf40`, not yet run) |
+| Pixel outputs and clock-gate enables meet setup at every corner; register hold at ss, tt and ff in both modes (+0.101 ns worst) | pclk port skew 2.870 ns at ss against 0.5, because the pixel port registers sit on a short branch of their own while the tree's mean is 4.45 ns; clock-pin slew 868 ps at tt on 86 pins under one tree net |
+| Routing: no overflow, no router violation; drc and lvs pass, with the fill in the GDS | 1 reset net over an antenna ratio |
+| Equivalence, RTL match, crossings, structure, IR drop 0.24%, power 145.4 mW | Utilization 28.2% against 45%, die area 4.92 mm2 against 3.76 mm2 |
+| Stage margins applied by default (`STAGE_MARGINS=1`): no endpoint fails after extraction; ECO stage repairs slew and capacitance on the extracted layout (319 and 23 misses to 23 and 3) and routes its changes to 0 violations | Setup shift from global route to extraction 0.302 ns against 0.3; layer RC fit 39.2% against 95% |
+| Hand-off views (`make views`), rebuilt from route-3 and committed; integrator's guide; own checks scan shift (8 chains) and reset simulation pass | Own checks open: clock tree (2.042 ns to the output registers against 2 ns), utilization, stage margins, RC fit (the run's harness counted the RC fit's miss as a failure; `944bf28` corrects it) |
 | Both surviving mutants proved unable to change a port under the assumptions that doc/testplan.rst states (SBY with z3; `make proofs`, in CI) | The bench takes 42 to 49 s against its 40 s aim |
 
 ### Release 1.0
@@ -63,43 +75,48 @@ contains:
   scan stitching through clock tree, routing, the ECO stage and metal fill;
 - the hand-off views that `make views` builds: GDS with fill, abstract LEF,
   Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, netlist, SPEF at
-  each corner and the plain SDC of func and shift mode; the LEF and Liberty
-  are committed under `views/`;
+  each corner and the plain SDC of func and shift mode;
 - the integrator's guide, `doc/integration.rst`;
 - the sign-off configuration with the locked limits and the pending list,
   the project's own checks and the proofs of the two surviving mutants.
 
-It is not signed off; the open items are listed above and in
-runs/release-1.0.rst. After the release, `e8f9069` corrected the own-check
-harness, which had counted two checks that stopped on errors as open (the
-release record gives their figures from a run of the corrected scripts on the
-release build).
+It ended SIGNOFF OPEN with 25 checks passing (setup -0.123 ns on four
+clock-gate enables and -0.431 ns on two pixel outputs, port skew 3.31 ns,
+68 slew and 7 capacitance misses, 2 antenna nets). The views under `views/`
+are route-3's since the commit that records that run.
 
-### After release 1.0
+### Since route-3
 
-The figures above are the release run's. Later commits on main:
+Commits after `2e35ecc` that change the flow or its checks, not yet run
+through a layout:
 
-- `e8f9069` corrects the own-check harness (above);
-- `1205a6f` leaves tie cells free during the ECO stage's legalization, since
-  the stage stopped on a tie cell's padding on the layout of run margins-1;
-  it has not been run on the release layout, so `make` at the head may give
-  a slightly different ECO result there;
-- `6614e36` adds `STAGE_MARGINS=1`, off by default: the layer RC fit for
-  every estimate from the clock tree on and setup repair to the clock-tree
-  and global-route margins.
+- `213bf40` gives every unbuffered scan input a buffer at stitching;
+- `944bf28` lets the own-check harness count a miss printed with a label
+  (`rc_fit: layer_rc.tcl: FAIL`) as open when it is pending; in route-3 it
+  counted the RC fit's miss as a failure.
 
-Two trials, both from the release run's databases, are recorded and set
-aside. Run margins-1 (`STAGE_MARGINS=1`'s settings) took the routed layout's
-setup at ss from -1.373 to -0.480 ns before the ECO stage and left no
-antenna net, but the ECO stage then made setup worse (-0.846 ns at sign-off's
-timing checks), and the global-route margin missed three clock-gate enables
-(runs/margins-1.rst). Run eco-2 moved the far pixel port registers on the
-routed layout and made their outputs worse (runs/eco-2.rst); those registers
-have to be placed at their ports during placement.
+Weaknesses found and not fixed:
+
+- The ECO stage repairs on the parasitics from before its own routes: in
+  route-3 its slew repair resized one cell whose net it then routed again
+  with a detour (0.042 to 0.133 pF), and that path failed by 0.939 ns; a
+  second repair round on the stage's final extraction is the next fix.
+- In route-3b the ECO stage's setup repair stopped on GRT-0703 ("No segment
+  was found in the routing that connects to the pin position"); route-3
+  needed no setup repair there, and run eco-3 repaired setup without
+  stopping, so the cause is not known.
+- No pclk tree tried has a mean near the 2.5 ns at ss that both the port
+  skew rule and the output budget need (runs/cts-2.rst).
+
+Runs recorded and set aside: margins-1 and eco-2 (from the release's
+databases; runs/margins-1.rst, runs/eco-2.rst), eco-3 (the ECO stage with
+estimates on margins-1's layout, runs/eco-3.rst), and route-3b (the flow's
+own pclk tree, `PCLK_TREE=own`, runs/cts-2.rst), whose ECO stage stopped in
+setup repair (GRT-0703).
 
 ## Targets and results
 
-Figures come from the release run unless the last column names another run;
+Figures come from run route-3 (commit `2e35ecc`) unless the last column names another run;
 `runs/index.rst` lists each run with its commit.
 
 | Target | Specification | Result | Source |
@@ -109,20 +126,20 @@ Figures come from the release run unless the last column names another run;
 | Aging read to write-back | at most 5 pclk cycles | 5 | `bench_aging_rmw_cycles` |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | mutants, doc/testplan.rst |
-| Cells | about 37,000 planned, 74,000 ceiling | 65,346 at synthesis; 62,169 in the layout without buffers and ties; cell area 0.628 mm2 | size, runs/signoff.csv |
+| Cells | about 37,000 planned, 74,000 ceiling | 65,346 at synthesis; 62,169 in the layout without buffers and ties; cell area 0.626 mm2 | size, runs/signoff.csv |
 | Starting utilization | 45% | 28.2% at floorplan (pending); the 45% outlines overflow by 73,174 and 71,056 | `scripts/utilization.tcl`; runs grt-5, grt-6 |
 | Outline | about 3:2, long edge west, die at most 3.76 mm2 | core 1,856.56 x 2,600.32 um, die 1,876.8 x 2,622.08 um (1.4:1, 4.92 mm2, pending) | goals |
-| pclk setup at ss, routed and extracted | 13.333 ns, 0.4 ns uncertainty, 5% derate | WNS -0.123 ns on 4 registers' clock-gate enables; pixel outputs -0.431 ns on 2 (pending) | slack |
-| Hold at ss, tt and ff | met | registers +0.471, +0.232, +0.117 ns; pixel outputs in shift mode -1.742 ns at ss (pending) | slack |
-| Port registers against the mean arrival | within 300 ps | 3.31 ns at ss, the pixel branch early (pending) | clocks |
-| Insertion delay to pixel output registers | under 2 ns at ss | 2.36 ns derated, on the pixel branch (pending) | own check `scripts/clock_tree.tcl` |
+| pclk setup at ss, routed and extracted | 13.333 ns, 0.4 ns uncertainty, 5% derate | WNS -0.939 ns on 1 endpoint after the ECO stage (pending); +0.075 ns before it (ECO stage's extraction); +2.290 ns at tt, +2.994 ns at ff | slack |
+| Hold at ss, tt and ff | met | registers +0.431, +0.186, +0.101 ns; pixel outputs in shift mode -1.605, -0.978, -0.680 ns (pending) | slack |
+| Port registers against the mean arrival | within 300 ps | 2.870 ns at ss, the pixel branch early (pending) | clocks |
+| Insertion delay to pixel output registers | under 2 ns at ss | 2.042 ns derated, on the pixel branch (pending) | own check `scripts/clock_tree.tcl` |
 | Global route overflow | none | 0 | flow log |
-| Antenna | none | 2 nets (pending) | antenna |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: antenna, slack, clocks, electrical and the die-area goal in signoff/pending | release run |
-| Static IR drop | within 3% per rail | 0.24% (4.3 mV), estimate on the SRAMs' Liberty power | ir |
-| Layer RC fit | within 10% on 95% of nets over 100 um | 40.8% of 6,326 nets (pending) | own check, scripts of `e8f9069` on the release build |
-| Setup shift from global route to extraction | within 0.3 ns | 0.700 ns; the stage margins are set but not applied (pending) | own check, scripts of `e8f9069` on the release build |
-| Bench time | 40 s | 49 s in the release run, 42 s in CI | bench |
+| Antenna | none | 1 net (pending) | antenna |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna, slack, clocks, electrical and the die-area goal open, in signoff/pending; `rebuilt` failed on the release's committed views (replaced since) | route-3 |
+| Static IR drop | within 3% per rail | 0.24% (4.3 mV), estimate on the SRAMs' Liberty power; power 145.4 mW | ir, power |
+| Layer RC fit | within 10% on 95% of nets over 100 um | 39.2% of 6,297 nets (pending) | own check `scripts/rc_fit.tcl` |
+| Setup shift from global route to extraction | within 0.3 ns | 0.302 ns with the stage margins applied; no endpoint fails after extraction (pending) | own check `scripts/stage_margins.tcl` |
+| Bench time | 40 s | 48 s in route-3, 49 s in the release run, 42 s in CI | bench |
 
 ## Tools
 
