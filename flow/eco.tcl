@@ -38,24 +38,28 @@ proc eco_report {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# One round: ECO_INPUT (the routed database by default) to ECO_OUTPUT (5_route.odb by default).
+# The flow runs two rounds (flow/flow.mk): the second repairs on the extraction of the first
+# round's own routes, which the first could only estimate (run route-3: a resized cell's net
+# routed again with a detour, 0.042 to 0.133 pF, and a path 0.939 ns short).
+set eco_input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_3_fillcell.odb"}]
+set eco_output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "5_route.odb"}]
+set eco_stem [expr {[env_var_exists_and_non_empty ECO_STEM] ? $::env(ECO_STEM) : "5_4_eco"}]
+puts "eco: round from $eco_input to $eco_output"
+
 # Extract the routed database
-set routed $::env(RESULTS_DIR)/5_3_fillcell.odb
+set routed $::env(RESULTS_DIR)/$eco_input
 foreach corner $::env(CORNERS) {
-  set spef($corner) [eco_extract $routed $corner 5_3_fillcell]
+  set spef($corner) [eco_extract $routed $corner [file rootname $eco_input]]
 }
 
 # Load it with the extracted parasitics
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $eco_input 5_1_grt.sdc
 source $::env(FLOW_DIR)/net_names.tcl
 source $::env(FLOW_DIR)/routing_layers.tcl
 source $::env(FLOW_DIR)/global_route.tcl
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
-# Estimate every net from its placement before the extracted parasitics are read: the SPEF then
-# replaces the estimate of every routed net, and the repair has an estimate for each net that it
-# creates or changes. Without one, the repair of the release run timed such nets with wire load
-# models (EST-0027).
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef($corner)
 }
@@ -76,8 +80,8 @@ set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 # beside each such pin gives it a short net of its own.
 set antenna_pins {}
 if {$repair} {
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_routed.log
-  set stream [open $::env(REPORTS_DIR)/eco_antennas_routed.log]
+  check_antennas -report_file $::env(REPORTS_DIR)/${eco_stem}_antennas_routed.log
+  set stream [open $::env(REPORTS_DIR)/${eco_stem}_antennas_routed.log]
   set pin ""
   foreach line [split [read $stream] \n] {
     if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line match name master]} {
@@ -93,7 +97,7 @@ if {$repair} {
 if {!$repair || ([sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin
                  && $misses == 0 && $antenna_pins eq {})} {
   puts [expr {$repair ? "eco: nothing to repair" : "eco: repair off (ECO_REPAIR), database unchanged"}]
-  file copy -force $routed $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $routed $::env(RESULTS_DIR)/$eco_output
   exit
 }
 
@@ -129,6 +133,17 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sk
 # Repair slew, capacitance, setup and hold
 remove_fillers
 global_route -start_incremental
+
+# Estimate every net from its placement, then read the extracted parasitics again: the SPEF
+# replaces the estimate of every routed net, and the repair has an estimate for each net that it
+# creates or changes. Without one, the repair of the release run timed such nets with wire load
+# models (EST-0027). Estimated before the incremental route started, the repair stopped on
+# EST-0104 (inconsistent parasitics state) in the second round of trial eco-4 and on GRT-0703 in
+# run route-3b.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef($corner)
+}
 
 # Buffer the SRAM pins found above
 set micron [$block getDbUnitsPerMicron]
@@ -251,7 +266,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed; $unrouted nets unrouted"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/${eco_stem}_congestion.rpt
 
 # Unroute the signal nets whose multi-port pins reach into a router tile by a sliver
 # In its incremental first passes the router works in tiles of seven routing cells. A routed
@@ -283,7 +298,7 @@ proc eco_unroute_slivers {block} {
 eco_unroute_slivers $block
 
 # List the nets left to the detailed router
-set stream [open $::env(REPORTS_DIR)/5_4_eco_nets.rpt w]
+set stream [open $::env(REPORTS_DIR)/${eco_stem}_nets.rpt w]
 set open_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
@@ -293,7 +308,7 @@ foreach net [$block getNets] {
 close $stream
 puts "eco: $open_nets nets to route"
 
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/${eco_stem}_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 if {[env_var_exists_and_non_empty dbProcessNode]} { lappend route_args -db_process_node $::env(dbProcessNode) }
 # Route the changed nets
@@ -334,7 +349,7 @@ for {set round 1} {$round <= 3 && [repair_antennas -allow_congestion]} {incr rou
   eco_unroute_slivers $block
   eco_detailed_route $block $route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_stem}_antennas.log
 
 # Check the route
 set stream [open $drc_report]
@@ -348,10 +363,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_output
 
 # Extract the result and report it
 foreach corner $::env(CORNERS) {
-  eco_extract $::env(RESULTS_DIR)/5_route.odb $corner 5_route
+  eco_extract $::env(RESULTS_DIR)/$eco_output $corner [file rootname $eco_output]
 }
-eco_check 5_route.odb "after the ECO"
+eco_check $eco_output "after the ECO"

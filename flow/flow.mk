@@ -142,12 +142,17 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_g
 	$(ORFS) clean_finish
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# Timing ECO on the routed database (flow/eco.tcl); it writes 5_route.odb only when it ends well
+# Timing ECO on the routed database (flow/eco.tcl) in two rounds: the second repairs on the
+# extraction of the first round's own routes. Each round writes its database only when it ends well.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key | $(FLOW_RESULTS)/5_3_fillcell.odb
-	rm -f $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) clean_finish
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: the ECO stage wrote no 5_route.odb"; exit 1; }
+	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb ECO_STEM=5_4_eco \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@test -f $(FLOW_RESULTS)/5_4_eco.odb || { echo "flow: the ECO stage's first round wrote no 5_4_eco.odb"; exit 1; }
+	ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_route.odb ECO_STEM=5_5_eco \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: the ECO stage's second round wrote no 5_route.odb"; exit 1; }
 	@# A copied database keeps its source's date; date it now so that make sees the stage done
 	touch $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc
