@@ -137,4 +137,5 @@ output budget: that needs a mean near 2.5 ns at ss, about 1.4 ns below the
 own tree's. The tree builder's tree stays the default. The ECO stage's stop
 on GRT-0703 is listed as a weakness of the stage: it has repaired setup
 without stopping on margins-1's layout (runs/eco-3.rst), and route-3 needed
-no setup repair in it.
+no setup repair in it; trial eco-4 met a like stop (EST-0104) and
+``5ba4a7f`` changes the order of the estimate (runs/eco-4.rst).

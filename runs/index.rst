@@ -274,3 +274,14 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - 0 (router)
      - 0.452
      - cts-2
+   * - eco-4
+     - ECO stage of ``5ba4a7f`` as a second round on route-3's ECO output
+     - ECO stage, second round
+     - not counted
+     - +0.013 after the round (ECO stage's report, ss)
+     - 0
+     - +0.432 ss, +0.101 ff
+     - not run
+     - 0 (router); 0 antenna nets (stage's check)
+     - 0.452
+     - eco-4

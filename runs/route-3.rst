@@ -131,15 +131,15 @@ net. Its own extraction afterwards:
 
 The one failing endpoint is ``u_regs.curve_read_q[2]``, from
 ``u_ring.addr_q[1]``: the slew repair changed ``_076432_`` from
-``a31oi_1`` to ``a31oi_2`` (moved 5 um by legalization), and the stage routed
+``a31oi_1`` to ``a31oi_2`` (moved 7 um by legalization), and the stage routed
 its output net ``_020803_`` again, 150 um to ``_076433_``, with a detour: the
 net's extracted capacitance went from 0.042 to 0.133 pF, its slew to 2.7 ns,
 and the path lost about 1 ns. Run margins-1 lost its setup on the same net
 (0.199 pF there). The stage repairs on the parasitics it had before its own
 changes were routed, so a detour of a re-routed net is seen only by its
-final extraction; a second round that repairs on that extraction, or routes
-resized cells' nets with the old route kept where the pins allow, is the next
-fix. It is not made here.
+final extraction. ``5ba4a7f``, after this run, adds a second round that
+repairs on that extraction; it was tried on this run's layout
+(runs/eco-4.rst).
 
 Sign-off
 --------

@@ -93,18 +93,28 @@ through a layout:
 - `213bf40` gives every unbuffered scan input a buffer at stitching;
 - `944bf28` lets the own-check harness count a miss printed with a label
   (`rc_fit: layer_rc.tcl: FAIL`) as open when it is pending; in route-3 it
-  counted the RC fit's miss as a failure.
+  counted the RC fit's miss as a failure;
+- `5ba4a7f` runs the ECO stage in two rounds, the second repairing on the
+  extraction of the first round's routes, and takes the placement estimate
+  after the incremental route starts; it has run as a second round on
+  route-3's layout only (trial eco-4, runs/eco-4.rst), so `make` at the head
+  gives a different ECO result from route-3's. On that round's layout a
+  sign-off run by hand found func setup met at every corner (+0.013 ns at
+  ss), 16 slew and no capacitance miss at ss, none at tt or ff, and no
+  antenna net; shift-mode output hold, the clocks, `scan_in[0]`'s buffer
+  and the die area stayed open.
 
 Weaknesses found and not fixed:
 
-- The ECO stage repairs on the parasitics from before its own routes: in
+- An ECO round repairs on the parasitics from before its own routes: in
   route-3 its slew repair resized one cell whose net it then routed again
-  with a detour (0.042 to 0.133 pF), and that path failed by 0.939 ns; a
-  second repair round on the stage's final extraction is the next fix.
-- In route-3b the ECO stage's setup repair stopped on GRT-0703 ("No segment
-  was found in the routing that connects to the pin position"); route-3
-  needed no setup repair there, and run eco-3 repaired setup without
-  stopping, so the cause is not known.
+  with a detour (0.042 to 0.133 pF), and that path failed by 0.939 ns.
+  `5ba4a7f` adds a second round (trial eco-4); a round's own re-routes stay
+  unseen until the next.
+- With the placement estimate taken before the incremental route started
+  (route-3's order), the repair stopped on GRT-0703 in run route-3b and on
+  EST-0104 in the first session of trial eco-4; `5ba4a7f` changes the order,
+  which has not run through a whole flow.
 - No pclk tree tried has a mean near the 2.5 ns at ss that both the port
   skew rule and the output budget need (runs/cts-2.rst).
 
