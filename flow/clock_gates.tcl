@@ -7,7 +7,7 @@
 # register sits one cell below the gate's clock pin.
 # With the flow's own pclk tree (PCLK_TREE=own) a gate drives its registers without a subtree,
 # and at most 8 keep the clock pins' slew near 130 ps at tt (sdlclkp_4 into 40 fF)
-set gate_group_size [expr {[info exists ::env(PCLK_TREE)] && $::env(PCLK_TREE) eq "own" ? 8 : 16}]
+set gate_group_size [expr {[info exists ::env(PCLK_GATE_GROUP)] ? $::env(PCLK_GATE_GROUP) : [info exists ::env(PCLK_TREE)] && $::env(PCLK_TREE) eq "own" ? 8 : 16}]
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 
@@ -32,6 +32,18 @@ proc split_groups {insts limit} {
     [split_groups [lrange $sorted $half end] $limit]]
 }
 
+# Centre of a group of instances
+proc group_centre {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
 set split 0
 set added 0
 foreach gate [$block getInsts] {
@@ -50,8 +62,11 @@ foreach gate [$block getInsts] {
   set groups [split_groups $insts $gate_group_size]
   set name [$gate getName]
 
-  # Keep the first group on the original gate, upsized; give every other group a copy
+  # Keep the first group on the original gate, upsized and moved to that group's centre;
+  # give every other group a copy. Left where placement put it, near the centre of all its
+  # registers, a gate sat up to 1 mm from its own group (run route-3b: 1.15 ns at ss into 0.26 pF).
   $gate swapMaster $gate_master
+  $gate setLocation {*}[group_centre [lindex $groups 0]]
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
@@ -64,17 +79,12 @@ foreach gate [$block getInsts] {
     [$copy findITerm GCLK] connect $net
 
     # Move the group's clock pins and place the copy at the group's centre
-    set sum_x 0
-    set sum_y 0
     foreach inst $group {
       set iterm [dict get $sink_of $inst]
       $iterm disconnect
       $iterm connect $net
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
     }
-    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setLocation {*}[group_centre $group]
     $copy setPlacementStatus PLACED
     incr added
   }

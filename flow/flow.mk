@@ -54,8 +54,9 @@ FLOW_SETTINGS = SCAN_STITCH=$(SCAN_STITCH)
 # on by default from run route-3, off (0) for the flow of the release run
 STAGE_MARGINS ?= 1
 export STAGE_MARGINS
-# pclk tree: the tree builder's (builder) or the flow's own (own, flow/pclk_tree.tcl)
-PCLK_TREE ?= builder
+# pclk tree: the flow's own (own, flow/pclk_tree.tcl; the default from trial cts-3) or the
+# tree builder's (builder, the tree of runs route-1 to route-3)
+PCLK_TREE ?= own
 export PCLK_TREE
 # Macro arrangement (flow/geometry.tcl)
 FLOORPLAN_VARIANT ?= east

@@ -1,21 +1,34 @@
-# pclk tree of the flow's own (PCLK_TREE=own)
+# pclk tree of the flow's own (PCLK_TREE=own, the default)
 
 # The tree builder's pclk tree is a binary tree of clkbuf_16 with delay cells for balancing:
-# eleven buffer levels from the pin, 4.68 ns of insertion delay at ss on the release run, so
-# that the pixel port registers, which the output budget holds near 2 ns, sit 3.3 ns before the
-# mean of the clock's registers. This builds a shallower tree: leaf inverters of at most
-# leaf_size sinks, levels of inverters with at most tree_fanout loads each above them, and one
-# root cell at the centre, a clkbuf_16 or an inverter so that every sink sees an even number
-# of inversions. At ss a clkinv_16 takes about 0.25 ns into 0.2 pF, where a clkbuf_16 takes
-# 0.48 ns. The tree builder then builds ring_clk only (flow/cts.mk). Groups are made by
+# eleven buffer levels from the pin, 4.45 ns of mean insertion delay at ss in run route-3, so
+# that the pixel port registers, which the output budget holds near 2 ns, sit 2.9 ns before the
+# mean of the clock's registers (runs/cts-2.rst). This builds a shallower tree of inverters:
+# leaf clkinv_8 of at most pclk_leaf_size sinks, levels of clkinv_16 with at most
+# pclk_tree_fanout loads each above them, and a root at the centre. Groups are made by
 # splitting along the longer side of their locations, so each group is compact.
 #
+# Every branch of the upper levels gets a clkinv_16 of its own beside its driver, so that a
+# driver sees only its repeaters' inputs and each repeater drives one branch's wire. In run
+# route-3b, without them, the root's clkbuf_16 drove 0.61 pF (0.98 ns at ss, 0.91 ns slew) and
+# the level below it 0.38 to 0.47 pF (0.75 ns). Every sink lies the same number of levels below
+# the root, so each repeated level adds one inversion to every path; the root is a clkinv_16
+# when that leaves an odd number, and is left out when the pin buffer can drive the top
+# repeaters itself. At ss a clkinv_16 takes about 0.25 ns into 0.2 pF, a clkbuf_16 0.48 ns.
+# The trials of runs/cts-3.rst set the defaults: fanout 6, upper levels from the second.
+# The tree builder builds ring_clk only (flow/cts.mk).
+#
 # Sinks: every pin on the pclk net before the tree is built, that is the clock gates' CLK pins
-# (each gate drives at most 16 registers, clock_gates.tcl) and the free registers' CLK pins.
+# (each gate drives at most 8 registers, clock_gates.tcl) and the free registers' CLK pins.
 # The SRAM clock pins were set aside by cts.tcl and are hung on the tree by sram_clock.tcl.
 
-set pclk_leaf_size 16
-set pclk_tree_fanout 4
+# PCLK_LEAF_SIZE, PCLK_TREE_FANOUT and PCLK_REPEAT_FROM override the defaults (trials)
+proc pclk_tree_setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set pclk_leaf_size [pclk_tree_setting PCLK_LEAF_SIZE 16]
+set pclk_tree_fanout [pclk_tree_setting PCLK_TREE_FANOUT 6]
+set pclk_repeat_from [pclk_tree_setting PCLK_REPEAT_FROM 2]
 set block [ord::get_db_block]
 set pclk_net [$block findNet pclk]
 if {$pclk_net eq "NULL"} { error "pclk_tree: no net pclk" }
@@ -88,6 +101,7 @@ if {[llength $sinks] == 0} { error "pclk_tree: pclk has no sinks" }
 set level 0
 set current {}
 set index 0
+set level_drivers {}
 foreach group [pclk_tree_groups $sinks $pclk_leaf_size] {
   set pins [lmap item $group { lindex $item 1 }]
   set driver [pclk_tree_driver $block $leaf_master "pclk_tree_l0_$index" $pins]
@@ -95,6 +109,7 @@ foreach group [pclk_tree_groups $sinks $pclk_leaf_size] {
   incr index
 }
 set counts [list [llength $current]]
+lappend level_drivers [lmap item $current { lindex $item 0 }]
 
 # Inverter levels until one group is left
 while {[llength $current] > $pclk_tree_fanout} {
@@ -109,17 +124,97 @@ while {[llength $current] > $pclk_tree_fanout} {
   }
   set current $next
   lappend counts [llength $current]
+  lappend level_drivers [lmap item $current { lindex $item 0 }]
 }
 
-# The root: an inverter if the levels below are odd in number, else a buffer
-set inverters [expr {$level + 1}]
-set root_master [expr {$inverters % 2 ? $level_master : $root_buffer_master}]
+# The root, a clkbuf_16 until the repeaters are counted
 set pins [lmap item $current { lindex $item 1 }]
-set pclk_root [pclk_tree_driver $block $root_master pclk_tree_root $pins]
+set pclk_root [pclk_tree_driver $block $root_buffer_master pclk_tree_root $pins]
 [$pclk_root findITerm A] connect $pclk_net
-if {$root_master eq $level_master} { incr inverters }
+lappend level_drivers [list $pclk_root]
+set inverters [expr {$level + 1}]
+
+# Loads of a tree driver
+proc pclk_tree_loads {driver} {
+  set output [$driver findITerm Y]
+  if {$output eq "NULL"} { set output [$driver findITerm X] }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# Wire a driver reaches: the sum of its loads' distances, in um
+proc pclk_tree_star_length {driver} {
+  lassign [pclk_tree_centre $driver] x0 y0
+  set total 0
+  foreach load [pclk_tree_loads $driver] {
+    lassign [pclk_tree_centre [$load getInst]] x y
+    incr total [expr {abs($x - $x0) + abs($y - $y0)}]
+  }
+  return [expr {double($total) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Give each load of a driver a repeater of its own, beside the driver
+proc pclk_tree_repeat {block master driver tag} {
+  set output [$driver findITerm Y]
+  if {$output eq "NULL"} { set output [$driver findITerm X] }
+  set net [$output getNet]
+  set location [$driver getLocation]
+  set index 0
+  foreach load [pclk_tree_loads $driver] {
+    set name "${tag}_$index"
+    set repeater [odb::dbInst_create $block $master $name]
+    set repeated [odb::dbNet_create $block $name]
+    $repeated setSigType CLOCK
+    $load disconnect
+    $load connect $repeated
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    $repeater setLocation {*}$location
+    $repeater setPlacementStatus PLACED
+    incr index
+  }
+}
+
+# Repeat every level from pclk_repeat_from up to the root
+set repeated {}
+for {set top [expr {[llength $level_drivers] - 1}]} {$top >= $pclk_repeat_from} {incr top -1} {
+  set drivers [lindex $level_drivers $top]
+  set longest [tcl::mathfunc::max {*}[lmap driver $drivers { pclk_tree_star_length $driver }]]
+  set index 0
+  foreach driver $drivers {
+    pclk_tree_repeat $block $level_master $driver "pclk_tree_r${top}_$index"
+    incr index
+  }
+  lappend repeated [format "level %d (longest %.0f um)" $top $longest]
+  incr inverters
+}
+
+# An even number of inversions to every sink. With an odd number below it, the root becomes a
+# clkinv_16. With an even number and repeaters beside it, the root's clkbuf_16 is only a second
+# buffer behind the pin buffer (0.44 ns at ss into 0.13 pF): it is left out and the pin buffer
+# drives the repeaters.
+set loads [pclk_tree_loads $pclk_root]
+set root_net [[$pclk_root findITerm X] getNet]
+if {$inverters % 2} {
+  odb::dbInst_destroy $pclk_root
+  odb::dbNet_destroy $root_net
+  set pclk_root [pclk_tree_driver $block $level_master pclk_tree_root $loads]
+  [$pclk_root findITerm A] connect $pclk_net
+  incr inverters
+  set root_name [[$pclk_root getMaster] getName]
+} elseif {[llength $repeated] > 0} {
+  odb::dbInst_destroy $pclk_root
+  odb::dbNet_destroy $root_net
+  foreach load $loads { $load connect $pclk_net }
+  set root_name none
+} else {
+  set root_name [[$pclk_root getMaster] getName]
+}
 if {$inverters % 2} { error "pclk_tree: odd number of inversions ($inverters)" }
 
 global_connect
 detailed_placement
-puts "pclk_tree: [llength $sinks] sinks, cells per level from the leaves [join $counts {, }], root [[$pclk_root getMaster] getName], $inverters inversions"
+puts "pclk_tree: [llength $sinks] sinks, cells per level from the leaves [join $counts {, }], root $root_name, repeated [expr {[llength $repeated] ? [join $repeated {, }] : {none}}], $inverters inversions"

@@ -8,6 +8,9 @@
 # edge of the wire to the tree's root and reached its registers 2.4 ns after the pin at ss.
 set block [ord::get_db_block]
 set group_size 16
+# A gate copy drives at most 8: in run route-3b a copy with 15 registers gave them a 0.58 ns
+# clock slew at ss and a clock-to-output of 1.34 ns on the pixel outputs
+set gate_group_size 8
 set branch_root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
@@ -91,7 +94,7 @@ $branch_root setPlacementStatus PLACED
 # Give each placed group its leaf buffer or gate copy
 set leaves 0
 dict for {key insts} $classes {
-  foreach group [branch_groups $insts $group_size] {
+  foreach group [branch_groups $insts [expr {$key eq "free" ? $group_size : $gate_group_size}]] {
     set name "pclk_port_leaf_$leaves"
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK

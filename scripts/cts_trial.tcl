@@ -20,6 +20,8 @@ foreach library [glob $::env(TECH_DIR)/sram/*.lib] {
 read_db $::env(ODB)
 read_sdc $root/constraints/comp_engine.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# LAYER_RC=1: the layer RC fit, as the flow's estimates from the tree on (STAGE_MARGINS=1)
+if {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) eq "1"} { source $::env(FLOW_DIR)/layer_rc.tcl }
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__clkdlybuf*}]
 
 # Build the tree and hang the pins as the flow does
@@ -39,3 +41,33 @@ set values [lmap {pin corners} $latencies { dict get $corners slow }]
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 puts [format "cts_trial: pclk %d sinks, mean %.3f ns, earliest %.3f ns, latest %.3f ns at ss" [llength $values] \
   [expr {$mean * 1e9}] [expr {[tcl::mathfunc::min {*}$values] * 1e9}] [expr {[tcl::mathfunc::max {*}$values] * 1e9}]]
+
+# Mean of the sinks behind a clock gate and of the free ones
+set gated {}
+set free {}
+dict for {pin corners} $latencies {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set behind_gate 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} { set behind_gate 1 }
+  }
+  if {$behind_gate} { lappend gated [dict get $corners slow] } else { lappend free [dict get $corners slow] }
+}
+foreach {name values} [list gated $gated free $free] {
+  if {[llength $values]} {
+    puts [format "cts_trial: %s %d sinks, mean %.3f ns" $name [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]]
+  }
+}
+
+# REPORT=1: the clock path to the latest sink, stage by stage
+if {[info exists ::env(REPORT)] && $::env(REPORT) eq "1"} {
+  set latest_pin ""
+  set latest 0.0
+  dict for {pin corners} $latencies {
+    if {[dict get $corners slow] > $latest} { set latest [dict get $corners slow]; set latest_pin $pin }
+  }
+  set inst [get_cells -of_objects $latest_pin]
+  puts "cts_trial: latest sink [get_full_name $latest_pin]"
+  report_checks -corner slow -to [get_pins -of_objects $inst -filter "direction==input"] -path_delay min \
+    -format full_clock_expanded -fields {cap slew fanout} -digits 3
+}
