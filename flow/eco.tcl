@@ -75,6 +75,15 @@ set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(E
 set repair [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : 1}]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
+# Pixel branch delay against the extracted mean and the pixel output budget (pixel_trim.tcl)
+# ECO_PIXEL_TRIM=0 leaves the branch as the clock-tree stage built it.
+set pixel_change 0
+if {$repair && (![env_var_exists_and_non_empty ECO_PIXEL_TRIM] || $::env(ECO_PIXEL_TRIM))} {
+  source /opt/signoff/sdc.tcl
+  source $::env(FLOW_DIR)/pixel_trim.tcl
+  set pixel_change [pixel_trim::plan [ord::get_db_block]]
+}
+
 # Find the SRAM inputs that break an antenna rule
 # The diode rounds leave a few long met3 runs into SRAM address pins over the limit. A buffer
 # beside each such pin gives it a short net of its own.
@@ -95,7 +104,7 @@ if {$repair} {
 }
 
 if {!$repair || ([sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin
-                 && $misses == 0 && $antenna_pins eq {})} {
+                 && $misses == 0 && $antenna_pins eq {} && $pixel_change == 0)} {
   puts [expr {$repair ? "eco: nothing to repair" : "eco: repair off (ECO_REPAIR), database unchanged"}]
   file copy -force $routed $::env(RESULTS_DIR)/$eco_output
   exit
@@ -133,6 +142,7 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sk
 # Repair slew, capacitance, setup and hold
 remove_fillers
 global_route -start_incremental
+pixel_trim::apply $block $pixel_change
 
 # Estimate every net from its placement, then read the extracted parasitics again: the SPEF
 # replaces the estimate of every routed net, and the repair has an estimate for each net that it

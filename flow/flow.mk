@@ -100,6 +100,7 @@ $(FLOW_KEYS)/route.key: $(FLOW_KEYS)/grt.key FORCE
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.key FORCE
 	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/route.key \
 		--files $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco_check.tcl \
+		$(FLOW_ROOT)/flow/pixel_trim.tcl /opt/signoff/sdc.tcl \
 		$(FLOW_ROOT)/flow/net_names.tcl $(FLOW_ROOT)/flow/routing_layers.tcl \
 		$(FLOW_ROOT)/flow/global_route.tcl $(FLOW_ROOT)/flow/padding.tcl
 
