@@ -5,15 +5,17 @@
 # tree's mean and the branch apart: in run route-3b the mean rose 0.66 ns from that estimate
 # and the pixel output registers 0.37 ns. Sign-off holds the port registers within 0.5 ns of
 # the mean, and the pixel outputs must still meet setup against the pclk pin. This measures
-# both on the extracted timing of the ECO stage and adds or removes stages: among the changes
-# that keep the pixel outputs' setup slack at or above setup_floor, the one whose nearer side
-# of the window is farthest inside it; if none keeps setup, the one with the most setup slack.
+# both on the extracted timing of the ECO stage and adds or removes stages so that the least
+# of three margins is largest: the early and the late side of the 0.5 ns window, and the pixel
+# outputs' setup slack. The round's repair then works on the output paths. In run route-5's
+# first round, keeping setup first took two stages off (setup -0.258 to +0.15 ns) and put the
+# branch 0.66 ns before the mean, which no repair can mend; one stage off leaves 0.05 ns of
+# setup for the repair and the branch inside the window.
 #
 # Needs the clock latency procedures of the SDC's helper (::clock_arrival).
 
 namespace eval pixel_trim {
   variable window 0.5e-9
-  variable setup_floor 0.05e-9
 }
 
 # Registers clocked from the pixel branch's leaf cells
@@ -88,35 +90,31 @@ proc pixel_trim::measure {block} {
   return [list $mean $early $late [expr {$slack * 1e-9}] $step [llength $stages]]
 }
 
+# The least of the three margins after a shift of the branch, in seconds
+proc pixel_trim::margin {figures shift} {
+  variable window
+  lassign $figures mean early late slack
+  return [expr {min($window - ($mean - $early - $shift), $window - ($late + $shift - $mean), $slack - $shift)}]
+}
+
 # Stages to add (positive) or remove (negative)
 proc pixel_trim::plan {block} {
-  variable window
-  variable setup_floor
-  lassign [measure $block] mean early late slack step count
-  # Score each change: {meets setup, margin}, compared in that order
-  set best ""
-  set best_score ""
+  set figures [measure $block]
+  lassign $figures mean early late slack step count
+  set best 0
+  set best_margin [margin $figures 0.0]
   for {set k [expr {-$count}]} {$k <= 4} {incr k} {
-    set shift [expr {$k * $step}]
-    set setup [expr {$slack - $shift - $setup_floor}]
-    set window_margin [expr {min($window - ($mean - $early - $shift), $window - ($late + $shift - $mean))}]
-    set score [expr {$setup >= 0 ? [list 1 $window_margin] : [list 0 $setup]}]
-    if {$best eq "" || [lindex $score 0] > [lindex $best_score 0] ||
-        ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1] + 1e-12)} {
+    set value [margin $figures [expr {$k * $step}]]
+    if {$value > $best_margin + 1e-12} {
       set best $k
-      set best_score $score
+      set best_margin $value
     }
   }
   # Keep the branch as it is unless the change gains at least a fifth of a stage
-  set setup [expr {$slack - $setup_floor}]
-  set window_margin [expr {min($window - ($mean - $early), $window - ($late - $mean))}]
-  set current [expr {$setup >= 0 ? [list 1 $window_margin] : [list 0 $setup]}]
-  if {[lindex $current 0] == [lindex $best_score 0] && [lindex $best_score 1] - [lindex $current 1] < 0.2 * $step} {
-    set best 0
-  }
-  puts [format "pixel_trim: pclk mean %.3f ns, branch %.3f to %.3f ns, pixel output setup %.3f ns, %d stages of %.3f ns; change %+d" \
+  if {$best_margin - [margin $figures 0.0] < 0.2 * $step} { set best 0 }
+  puts [format "pixel_trim: pclk mean %.3f ns, branch %.3f to %.3f ns, pixel output setup %.3f ns, %d stages of %.3f ns; change %+d (least margin %.3f ns)" \
     [expr {$mean * 1e9}] [expr {$early * 1e9}] [expr {$late * 1e9}] [expr {$slack * 1e9}] \
-    $count [expr {$step * 1e9}] $best]
+    $count [expr {$step * 1e9}] $best [expr {[margin $figures [expr {$best * $step}]] * 1e9}]]
   return $best
 }
 

@@ -133,15 +133,15 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 
 `flow/cts.tcl` runs before the tree builder. It splits every clock gate with more than 16 registers into copies of `sdlclkp_4` that share its enable and test enable, one for each placed group of 16 registers (`flow/clock_gates.tcl`), and takes the SRAM clock pins off pclk. The tree builder uses `clkbuf_8` and `clkbuf_16` with clusters of 20 registers within 60 um (`flow/cts.mk`).
 
-`PCLK_TREE=own` (off by default) builds the pclk tree without the tree builder (`flow/pclk_tree.tcl`, from `flow/post_cts.tcl`): leaf `clkinv_8` cells of at most 16 sinks, levels of `clkinv_16` with at most four loads each, and a `clkbuf_16` or `clkinv_16` root at the centre, so that every sink sees an even number of inversions; groups are made by splitting along the longer side. Clock gates then drive at most 8 registers each without a subtree, the tree builder builds ring_clk only and without its clock-net repair, an SRAM clock pin beside a leaf inverter gets a `clkinv_8`, and the pixel branch aims at the tree's mean up to 2.7 ns. At ss it takes the pclk mean from 4.37 to 3.38 ns on the release placement before repair (runs/cts-2.rst).
+`PCLK_TREE=own`, the default, builds the pclk tree without the tree builder (`flow/pclk_tree.tcl`, from `flow/post_cts.tcl`): leaf `clkinv_8` cells of at most 16 sinks, levels of `clkinv_16` with at most six loads each, a `clkinv_16` of its own beside its driver for every branch from the second level up, and a `clkinv_16` root at the centre, or none when the pin buffer can drive the top repeaters, so that every sink sees an even number of inversions; groups are made by splitting along the longer side. Clock gates then drive at most 8 registers each without a subtree, each at the centre of its own registers, the tree builder builds ring_clk only and without its clock-net repair, an SRAM clock pin beside a leaf inverter gets a `clkinv_8`, and the pixel branch aims at the tree's mean up to 2.7 ns. At ss and before repair it takes the pclk mean on route-3b's placement from 3.37 ns (the tree without repeaters, runs/cts-2.rst) to 2.53 ns (runs/cts-3.rst). `PCLK_TREE=builder` gives the tree builder's tree of runs route-1 to route-3.
 
-`flow/post_cts.tcl` then puts a `clkbuf_16` just inside each clock pin (`flow/clock_pins.tcl`), drives each SRAM clock pin from its own `clkbuf_8` fed beside the nearest leaf buffer (`flow/sram_clock.tcl`), moves the pixel port registers onto a branch of their own from the pin buffer (`flow/pixel_clock.tcl`: a `clkbuf_16` among them and a `clkbuf_8` or a copy of the clock gate for each group of 16), repairs the clock nets again, reads the SDC again with `::clock_tree_built` set, delays the pixel branch toward the tree's mean arrival but no later than 1.9 ns at ss, and repairs design rules, setup and hold. The pixel budgets count from the pclk pin, so the insertion delay to the output registers comes out of the output budget. `SKIP_CTS_REPAIR_TIMING=1` keeps the stock repair from running before the constraints are read against the tree. `scripts/clock_tree.tcl` measures each tree at one corner per session.
+`flow/post_cts.tcl` then puts a `clkbuf_16` just inside each clock pin (`flow/clock_pins.tcl`), drives each SRAM clock pin from its own `clkbuf_8` fed beside the nearest leaf buffer (`flow/sram_clock.tcl`), moves the pixel port registers onto a branch of their own from the pin buffer (`flow/pixel_clock.tcl`: a `clkbuf_16` among them and a `clkbuf_8` for each group of 16 free registers or a copy of the clock gate for each group of 8), repairs the clock nets again, reads the SDC again with `::clock_tree_built` set, delays the pixel branch toward the tree's mean arrival but no later than 1.9 ns at ss with the tree builder's tree and 2.7 ns with the flow's own, and repairs design rules, setup and hold. The pixel budgets count from the pclk pin, so the insertion delay to the output registers comes out of the output budget. `SKIP_CTS_REPAIR_TIMING=1` keeps the stock repair from running before the constraints are read against the tree. `scripts/clock_tree.tcl` measures each tree at one corner per session.
 
 ## Routing and finishing
 
 `flow/global_route.tcl` sets the layer adjustments (0.35, 0.25, 0.1 and 0.1 on met1 to met4) just before global routing, where the placer can't read them. `flow/post_global_route.tcl` repairs antennas with a 30% ratio margin and writes the guides again. Global routing must end without overflow, or the flow stops there; repair at global route runs with the flow's incremental routes, and antenna repair takes up to five rounds. Detailed routing runs to the router's own end, with up to three more antenna rounds. Every design-rule repair runs with 20% slew and capacitance margins (`SLEW_MARGIN`, `CAP_MARGIN`). Metal fill follows the platform's density rules. The platform's KLayout technology file maps no fill layer, so the finish streams with a copy (`scripts/gds_fill_layers.py`) that puts met1 to met5 fill on datatype 28 of the kit's layers, and `scripts/gds_fill_check.py` compares every fill rectangle of the DEF with the GDS.
 
-`flow/eco.tcl` is the timing ECO stage between detailed routing and the finish. It extracts the routed database at each corner with the kit's calibre rules in an openroad session of its own (`flow/eco_extract.tcl`), because OpenRCX rewrites the wires of the database it has loaded and the router then reads merged turns as slanted wires (DRT-1010, `tests/cases/eco_drt`). The ECO session reads the SPEF and reports setup, hold, slew and capacitance. It buffers each SRAM input that still breaks an antenna rule at the pin, then repairs slew, capacitance, setup and hold with the sequential cells barred from resizing, legalizes with every unchanged cell locked, unroutes the nets of every added, moved or resized cell and the nets with a pin across a router tile edge (DRT-1231), routes them again globally and in detail, repairs antennas for up to three rounds, places the fillers again, extracts once more and reports the result from a fresh session (`flow/eco_check.tcl`). `ECO_REPAIR=0` turns the repair off, and the stage then copies its input to its output. The stage runs in two rounds (`flow/flow.mk`): `5_3_fillcell.odb` to `5_4_eco.odb`, then `5_4_eco.odb` to `5_route.odb` (`ECO_INPUT`, `ECO_OUTPUT`, `ECO_STEM`). A round repairs on the parasitics from before its own routes, and in run route-3 the one round's slew repair resized a cell whose net it then routed again with a detour (0.042 to 0.133 pF), so that a path that had met setup failed by 0.939 ns; the second round repairs on the extraction of the first round's routes. Once its incremental global route has started, each round estimates every net from its placement and reads the SPEF again, so that the nets it creates or changes have an estimate (without one the repair timed them with wire load models, EST-0027); estimated before that start, as in run route-3, the repair stopped on EST-0104 or GRT-0703 in two other sessions (trial eco-4, run route-3b). Two rounds and the moved estimate have run as a trial on route-3's layout only (runs/eco-4.rst), not yet through a whole flow.
+`flow/eco.tcl` is the timing ECO stage between detailed routing and the finish. It extracts the routed database at each corner with the kit's calibre rules in an openroad session of its own (`flow/eco_extract.tcl`), because OpenRCX rewrites the wires of the database it has loaded and the router then reads merged turns as slanted wires (DRT-1010, `tests/cases/eco_drt`). The ECO session reads the SPEF and reports setup, hold, slew and capacitance. It buffers each SRAM input that still breaks an antenna rule at the pin, then repairs slew, capacitance, setup and hold with the sequential cells barred from resizing, legalizes with every unchanged cell locked, unroutes the nets of every added, moved or resized cell and the nets with a pin across a router tile edge (DRT-1231), routes them again globally and in detail, repairs antennas for up to three rounds, places the fillers again, extracts once more and reports the result from a fresh session (`flow/eco_check.tcl`). `ECO_REPAIR=0` turns the repair off, and the stage then copies its input to its output. The stage runs in two rounds (`flow/flow.mk`): `5_3_fillcell.odb` to `5_4_eco.odb`, then `5_4_eco.odb` to `5_route.odb` (`ECO_INPUT`, `ECO_OUTPUT`, `ECO_STEM`). A round repairs on the parasitics from before its own routes, and in run route-3 the one round's slew repair resized a cell whose net it then routed again with a detour (0.042 to 0.133 pF), so that a path that had met setup failed by 0.939 ns; the second round repairs on the extraction of the first round's routes. Once its incremental global route has started, each round estimates every net from its placement and reads the SPEF again, so that the nets it creates or changes have an estimate (without one the repair timed them with wire load models, EST-0027); estimated before that start, as in run route-3, the repair stopped on EST-0104 or GRT-0703 in two other sessions (trial eco-4, run route-3b). Before its repair, each round also sets the delay ahead of the pixel branch on the extracted timing (`flow/pixel_trim.tcl`, `ECO_PIXEL_TRIM=0` turns it off): the branch is delayed from placement estimates after the tree, and extraction moves the tree's mean and the branch apart (route-3b: the mean 0.66 ns above its estimate, the pixel output registers 0.37 ns). The round adds or removes `clkbuf_16` stages ahead of the branch root: among the changes that keep the pixel outputs' setup slack at 0.05 ns or more, the one that puts the pixel port registers farthest inside 0.5 ns of the pclk mean; with none that keeps setup, the one with the most setup slack; a change that gains less than a fifth of a stage is not made.
 
 The first repair on route-1 left setup at ss at -8.97 ns. Two causes were found in the repaired database. Setup repair had upsized registers, so their reset nets of 30 pins over 1.2 mm were routed again with detours (one from 0.69 to 1.17 pF, with 4.5 ns to a single pin). A clkbuf_1 that repair put on a long read-data wire drove 0.71 pF after routing (8.4 ns). The stage now bars the sequential cells from resizing. The second cause remains: repair sizes a new net by wire load, not by its route, and legalization can move a new buffer far from where repair put it (on route-2 a clkbuf_1 went 109 um to the edge of an SRAM and then drove 750 um of wire at 2.8 ns of slew). The stage lists every changed cell that legalization moved over 20 um.
 
