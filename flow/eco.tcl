@@ -78,7 +78,8 @@ set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 # Pixel branch delay against the extracted mean and the pixel output budget (pixel_trim.tcl)
 # ECO_PIXEL_TRIM=0 leaves the branch as the clock-tree stage built it.
 set pixel_change 0
-if {$repair && (![env_var_exists_and_non_empty ECO_PIXEL_TRIM] || $::env(ECO_PIXEL_TRIM))} {
+set pixel_trim [expr {![env_var_exists_and_non_empty ECO_PIXEL_TRIM] || $::env(ECO_PIXEL_TRIM)}]
+if {$repair && $pixel_trim} {
   source /opt/signoff/sdc.tcl
   source $::env(FLOW_DIR)/pixel_trim.tcl
   set pixel_change [pixel_trim::plan [ord::get_db_block]]
@@ -142,7 +143,7 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sk
 # Repair slew, capacitance, setup and hold
 remove_fillers
 global_route -start_incremental
-pixel_trim::apply $block $pixel_change
+if {$pixel_trim} { pixel_trim::apply $block $pixel_change }
 
 # Estimate every net from its placement, then read the extracted parasitics again: the SPEF
 # replaces the estimate of every routed net, and the repair has an estimate for each net that it
@@ -153,6 +154,15 @@ pixel_trim::apply $block $pixel_change
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef($corner)
+}
+
+# Pixel output registers' Q, scan chain ends, clock leaves and the pixel branch's last stage
+# (pixel_trim.tcl); buffers first, then the swaps by the resizer
+if {$pixel_trim} {
+  pixel_trim::isolate_outputs $block
+  pixel_trim::delay_chain_ends $block
+  pixel_trim::leaf_slew $block
+  pixel_trim::tune $block
 }
 
 # Buffer the SRAM pins found above

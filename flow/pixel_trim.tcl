@@ -16,6 +16,8 @@
 
 namespace eval pixel_trim {
   variable window 0.5e-9
+  # Buffers for the fine step: into the next stage's pin, a small one can be the faster
+  variable stage_cells {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 buf_16 buf_12 buf_8 buf_6 buf_4 buf_2}
 }
 
 # Registers clocked from the pixel branch's leaf cells
@@ -147,4 +149,161 @@ proc pixel_trim::apply {block change} {
     $stage setPlacementStatus PLACED
   }
   if {$change != 0} { puts "pixel_trim: [expr {abs($change)}] stages [expr {$change > 0 ? {added} : {removed}}]" }
+}
+
+# Fine step: the stage nearest the branch root takes the buffer of stage_cells that gives the
+# largest least margin. A whole stage is about 0.21 ns at ss: route-5's second round
+# added one to move the branch into the window and left the pixel outputs 0.040 ns short.
+# Run after the round's parasitics are read again, so that every net has parasitics. Cells are
+# swapped by the resizer (replace_cell): swapped in the database, a later insert_buffer stopped
+# on EST-0104.
+proc pixel_trim::tune {block} {
+  set stage [lindex [stages $block] end]
+  if {$stage eq ""} { return }
+  set original [[$stage getMaster] getName]
+  set best $original
+  set best_margin ""
+  foreach cell $::pixel_trim::stage_cells {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+    replace_cell [get_cells [$stage getName]] [lindex [get_lib_cells */sky130_fd_sc_hd__$cell] 0]
+    set value [margin [measure $block] 0.0]
+    puts [format "pixel_trim: %s as %s: least margin %.3f ns" [$stage getName] $cell [expr {$value * 1e9}]]
+    if {$best_margin eq "" || $value > $best_margin + 1e-12} {
+      set best [$master getName]
+      set best_margin $value
+    }
+  }
+  replace_cell [get_cells [$stage getName]] [lindex [get_lib_cells */$best] 0]
+  puts "pixel_trim: [$stage getName] $original to $best"
+}
+
+# Other port registers: the scan chains' ends on pclk
+# Sign-off holds every register on a port path within the window of the mean, the scan chains'
+# first and last registers too. The flow's own tree does not balance free against gated
+# registers (their means 0.39 ns apart in trial f6b of runs/cts-3.rst), and in run route-5 one
+# chain end, a free register, sat 0.550 ns before the mean. A clkbuf_1 ahead of the clock pin of
+# each such register that lies more than 0.45 ns before the mean delays it; one more is added
+# while it is still early.
+proc pixel_trim::clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[string match */CLK [get_full_name $pin]]} { return $pin }
+  }
+  return ""
+}
+proc pixel_trim::chain_ends {block} {
+  set branch [branch_registers $block]
+  set pins [concat [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] \
+    [get_fanin -to [get_ports scan_out*] -startpoints_only -flat]]
+  set ends {}
+  set seen {}
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {$name in $branch || [dict exists $seen $name]} continue
+    dict set seen $name 1
+    if {[clock_pin $cell] eq ""} continue
+    lappend ends $cell
+  }
+  return $ends
+}
+proc pixel_trim::latency {pin} {
+  sta::worst_slack_cmd max
+  set corners [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $corners pclk slow]} { return "" }
+  return [dict get $corners pclk slow]
+}
+proc pixel_trim::delay_chain_ends {block} {
+  variable window
+  lassign [measure $block] mean
+  set limit [expr {$mean - 0.9 * $window}]
+  set micron [$block getDbUnitsPerMicron]
+  set ends [chain_ends $block]
+  set added 0
+  foreach cell $ends {
+    set inst [sta::sta_to_db_inst $cell]
+    for {set round 0} {$round < 3} {incr round} {
+      set pin [clock_pin $cell]
+      set time [latency $pin]
+      if {$time eq "" || $time >= $limit} break
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name pclk_end_delay_$added -net_name pclk_end_delay_net_$added
+      puts [format "pixel_trim: %s at %.3f ns, %.3f ns before the mean: pclk_end_delay_%d" \
+        [$inst getName] [expr {$time * 1e9}] [expr {($mean - $time) * 1e9}] $added]
+      incr added
+    }
+  }
+  puts "pixel_trim: [llength $ends] scan chain ends on pclk, $added delay cells"
+}
+
+# Leaf clock slew: a clkinv_8 leaf of the tree, or a clkbuf_8 leaf of the pixel branch, whose
+# clock pins see more than 0.20 ns at ss becomes the size-16 cell. Sign-off holds clock pins to
+# 150 ps at tt; in route-5 every pin over it had more than 0.24 ns at ss, and 380 of the 406 hung
+# on 28 such leaves of 16 registers.
+proc pixel_trim::leaf_slew {block} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match pclk_tree_l0_* $name] && $master eq "sky130_fd_sc_hd__clkinv_8"} {
+      set output Y
+      set bigger sky130_fd_sc_hd__clkinv_16
+    } elseif {[string match pclk_port_leaf_* $name] && $master eq "sky130_fd_sc_hd__clkbuf_8"} {
+      set output X
+      set bigger sky130_fd_sc_hd__clkbuf_16
+    } else {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/$output]] -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > 0.20} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$bigger] 0]
+      incr resized
+    }
+  }
+  puts "pixel_trim: $resized leaf cells made size 16 for clock slew"
+}
+
+# Pixel output registers: the port buffer alone on Q
+# In run route-5 the worst pixel output register drove its port buffer and the next register
+# of its scan chain, 58 fF, and took 1.26 ns from clock to Q at ss. A buf_2 beside the register
+# takes the other loads, so that Q drives only the port buffer.
+proc pixel_trim::isolate_outputs {block} {
+  set micron [$block getDbUnitsPerMicron]
+  set isolated 0
+  set index 0
+  foreach bterm [$block getBTerms] {
+    if {![string match pix_out_* [$bterm getName]]} continue
+    set port_net [$bterm getNet]
+    # The port buffer drives the port; its input net is the register's Q
+    set buffer ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} continue
+    set q_net [[$buffer findITerm A] getNet]
+    if {$q_net eq "NULL"} continue
+    set register ""
+    set others {}
+    foreach iterm [$q_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set register [$iterm getInst]
+      } elseif {[$iterm getInst] ne $buffer} {
+        lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {$register eq "" || [$register findITerm CLK] eq "NULL" || [llength $others] == 0} continue
+    lassign [$register getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets [$q_net getName]] -load_pins $others \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name pix_out_isolate_$index -net_name pix_out_isolate_net_$index
+    incr index
+    incr isolated
+  }
+  puts "pixel_trim: $isolated pixel output registers left driving their port buffer alone"
 }
