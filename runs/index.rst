@@ -285,3 +285,36 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - 0 (router); 0 antenna nets (stage's check)
      - 0.452
      - eco-4
+   * - cts-3
+     - ``scripts/cts_trial.tcl`` of ``c508379`` and before, on route-3b's placement
+     - clock tree trials (placement estimate)
+     - not counted
+     - not timed (pclk mean 3.366 to 2.531 ns at ss)
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 0.452
+     - cts-3
+   * - route-4
+     - ``c8f7098``, empty build folder
+     - GDS, views, whole sign-off (SIGNOFF FAIL: antenna row, rebuilt) and own checks
+     - 65,346 at synthesis
+     - +0.230 (sign-off, ss)
+     - 0
+     - registers met; shift-mode pixel outputs -1.541
+     - 0
+     - 0 (router); kit deck clean; 0 antenna nets
+     - 0.452 (0.626 in the layout)
+     - route-4
+   * - route-5
+     - ``c508379`` to detailed route, ECO stage and after at ``2841ded``
+     - GDS, views, whole sign-off (SIGNOFF FAIL: antenna row, rebuilt) and own checks
+     - 65,346 at synthesis
+     - -0.186 (sign-off, ss; 3 pixel outputs)
+     - -0.333
+     - met at every corner in both modes (+0.059)
+     - 0
+     - 0 (router); kit deck clean; 0 antenna nets
+     - 0.452 (0.580 in the layout)
+     - route-5
