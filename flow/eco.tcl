@@ -156,10 +156,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef($corner)
 }
 
-# Pixel output registers' Q, scan chain ends, clock leaves and the pixel branch's last stage
-# (pixel_trim.tcl); buffers first, then the swaps by the resizer
+# Scan chain ends, clock leaves and the pixel branch's last stage (pixel_trim.tcl); buffers
+# first, then the swaps by the resizer. Run route-5 also gave each pixel output register's other
+# Q loads a buffer of their own; placed at the register and legalized, it left Q slower
+# (0.085 pF on the worst, 0.058 pF without it), and the step is gone.
 if {$pixel_trim} {
-  pixel_trim::isolate_outputs $block
   pixel_trim::delay_chain_ends $block
   pixel_trim::leaf_slew $block
   pixel_trim::tune $block
