@@ -21,12 +21,14 @@ table names its source; a figure marked route 2 is from that run and holds
 for the release too, since the ECO stage moved only 78 cells and left the
 outline, pins and grid as they were.
 
-Since the record *Route 3: far port registers at their ports, stage
-margins, ECO estimates*, the Liberty models under ``views/`` are those of
-run route-3 (commit ``2e35ecc``), whose layout has the same outline, pins
-and grid (the abstract LEF is unchanged); release 1.0's models stay in the
-tag ``release-1.0``. This guide has not been rewritten for route-3: its
-timing figures are the release's.
+Since the record *Route 5: the flow's own pclk tree, set again on the
+extracted layout*, the Liberty models under ``views/`` are those of run
+route-5 (commit ``2841ded``), whose layout has the same outline, pins and
+grid (the abstract LEF is unchanged); release 1.0's models stay in the tag
+``release-1.0``. This guide has not been rewritten for route-5: its timing
+figures are the release's. Route-5's pclk tree is the flow's own, with a
+mean insertion delay of about 2.76 ns at ss against 4.36 ns in route-4, so
+the models' clock-to-output and setup arcs differ from the release's.
 
 Views
 -----

@@ -13,7 +13,7 @@ built with OpenROAD-flow-scripts.
 
 ![Routed layout](runs/comp_engine_routed.png)
 
-The picture shows the routed layout of run route-3 (runs/route-3.rst; met1
+The picture shows the routed layout of run route-5 (runs/route-5.rst; met1
 blue, met2 red, met3 green, met4 orange, met5 straps violet; the SRAMs' own
 met2 shows red inside them), drawn from its GDS by
 `scripts/routed_picture.py`: the nine SRAMs in two columns against a 40 um
@@ -23,46 +23,52 @@ edges.
 
 ## Status
 
-The block is **not signed off**. The figures below come from run route-3,
-the whole build and sign-off of commit `2e35ecc` (`make signoff
-SIGNOFF_FLAGS=--record` with an empty build folder, 8 threads; record
-runs/route-3.rst), unless a row names another run. Release 1.0
+The block is **not signed off**. The figures below come from run route-5
+(record runs/route-5.rst), unless a row names another run: synthesis to
+detailed route at commit `c508379` (`make signoff SIGNOFF_FLAGS=--record`
+with an empty build folder, 7 threads), then the ECO stage, finish, views,
+sign-off and own checks again at commit `2841ded` in the same folder
+(14 threads; the earlier stages' keys were unchanged). Release 1.0
 (runs/release-1.0.rst, commit `3950406`) is still the last release.
 
-Route-3 ends in **SIGNOFF FAIL**: 23 checks pass; antenna, slack, clocks,
-electrical and the die-area goal are open, each in `signoff/pending` with its
-figure and cause; and `rebuilt` failed, because `views/` still held the
-release's Liberty models, which the run's layout no longer matches. The
-commit that records the run puts the run's own views in `views/`. The lock
-check did not apply, because the run's worktree did not stand beside the
-locked limits; `signoff/comp_engine.limits.toml` is unchanged since the
-release run, where the lock check passed.
+Route-5 ends in **SIGNOFF FAIL**: 24 checks pass, the lock check among
+them. Open, each in `signoff/pending` with its figure and cause: slack
+(func setup at ss -0.186 ns on 3 pixel outputs), clocks (clock-pin slew at
+tt), electrical (18 slew and 1 capacitance misses at ss) and the die-area
+goal. Failed: `rebuilt`, because `views/` held route-3's models (the commit
+that records route-5 puts its views in `views/`), and `antenna`, whose only
+miss was that no net broke a rule under its pending row (that row is gone
+since).
 
 The RTL is frozen at `0aae9ef`. The floorplan stays at 28.2% utilization:
 three floorplan topologies at or near the specification's 45% outline
 overflowed in global routing (runs grt-1 to grt-3, grt-5 and grt-6), so
 utilization and the die-area goal are pending.
 
-Against the release, route-3 places the four far pixel port registers at
-their ports, repairs setup to stage margins with the layer RC fit, and lets
-the ECO stage estimate the nets it makes. The routed layout met setup at ss
-before the ECO stage (+0.075 ns), pixel outputs and clock-gate enables
-included; the ECO stage's slew repair then routed one resized cell's net
-again with a detour, and that path fails by 0.939 ns.
+Against route-3, route-5 builds the pclk tree itself (`PCLK_TREE=own`, the
+default: runs/cts-3.rst), sets the pixel branch's delay again on the
+extracted layout in each of two ECO rounds (`flow/pixel_trim.tcl`), delays
+one scan chain end and upsizes slow tree leaves there. The pclk mean at ss
+fell from 4.36 ns (route-4, the tree builder's tree) to 2.76 ns, the port
+registers meet sign-off's window at every corner in both modes, and the
+shift-mode output holds pass for the first time. Run route-4, the previous
+head with the tree builder's tree, met func setup at every corner but kept
+2.8 ns of port skew (runs/route-4.rst).
 
 comp_engine is one flat level, so flat timing across a hierarchy does not
 apply: every sign-off timing run already sees the whole layout.
 
 | Closed | Open |
 | --- | --- |
-| Specification, interface, review tables, test plan; RTL frozen at `0aae9ef` | Setup at ss: one endpoint at -0.939 ns after the ECO stage's re-route of a resized cell's net (+0.075 ns before the stage); output hold in shift mode -1.605 ns on the 63 pixel outputs |
-| RTL, reference model, testbench (7 runs), coverage and mutants in CI; gatesim on both netlists; aging read-modify-write 5 cycles | 23 slew and 3 capacitance misses at ss (3 and 1 at tt), most on that net; `scan_in[0]` without a port buffer (fixed in `213bf40`, not yet run) |
-| Pixel outputs and clock-gate enables meet setup at every corner; register hold at ss, tt and ff in both modes (+0.101 ns worst) | pclk port skew 2.870 ns at ss against 0.5, because the pixel port registers sit on a short branch of their own while the tree's mean is 4.45 ns; clock-pin slew 868 ps at tt on 86 pins under one tree net |
-| Routing: no overflow, no router violation; drc and lvs pass, with the fill in the GDS | 1 reset net over an antenna ratio |
-| Equivalence, RTL match, crossings, structure, IR drop 0.24%, power 145.4 mW | Utilization 28.2% against 45%, die area 4.92 mm2 against 3.76 mm2 |
-| Stage margins applied by default (`STAGE_MARGINS=1`): no endpoint fails after extraction; ECO stage repairs slew and capacitance on the extracted layout (319 and 23 misses to 23 and 3) and routes its changes to 0 violations | Setup shift from global route to extraction 0.302 ns against 0.3; layer RC fit 39.2% against 95% |
-| Hand-off views (`make views`), rebuilt from route-3 and committed; integrator's guide; own checks scan shift (8 chains) and reset simulation pass | Own checks open: clock tree (2.042 ns to the output registers against 2 ns), utilization, stage margins, RC fit (the run's harness counted the RC fit's miss as a failure; `944bf28` corrects it) |
-| Both surviving mutants proved unable to change a port under the assumptions that doc/testplan.rst states (SBY with z3; `make proofs`, in CI) | The bench takes 42 to 49 s against its 40 s aim |
+| Specification, interface, review tables, test plan; RTL frozen at `0aae9ef` | Func setup at ss: -0.186 ns on 3 pixel outputs (TNS -0.333 ns); the pixel port registers sit 0.42 to 0.48 ns before the pclk mean, and the output path after them is 1.7 ns long |
+| RTL, reference model, testbench (7 runs), coverage and mutants in CI; gatesim on both netlists; aging read-modify-write 5 cycles | 18 slew and 1 capacitance misses at ss, none at tt or ff |
+| Setup at tt and ff; hold at ss, tt and ff in both modes, the shift-mode pixel output holds included (+0.059 ns worst) | Clock-pin slew at tt 374 ps on 307 pins against 150 ps |
+| pclk port skew within sign-off's limit at every corner in both modes | Utilization 28.2% against 45%, die area 4.92 mm2 against 3.76 mm2 |
+| Routing: no overflow, no router violation, no antenna net; drc and lvs pass, with the fill in the GDS | Layer RC fit 39.8% against 95% |
+| Equivalence, RTL match, crossings, structure, IR drop 0.11%, power 136.4 mW | Own check clock tree: the specification's 2 ns insertion (2.650 ns) and 0.3 ns window (the pixel registers 0.21 to 0.48 ns before the mean) |
+| Stage margins: setup moves 0.178 ns from global route to extraction, within 0.3 ns; the ECO stage repairs in two rounds and routes its changes to 0 violations | The bench takes 42 to 49 s against its 40 s aim |
+| Hand-off views (`make views`), rebuilt from route-5 and committed; integrator's guide; own checks scan shift (8 chains), reset simulation and stage margins pass | |
+| Both surviving mutants proved unable to change a port under the assumptions that doc/testplan.rst states (SBY with z3; `make proofs`, in CI) | |
 
 ### Release 1.0
 
@@ -83,50 +89,41 @@ contains:
 It ended SIGNOFF OPEN with 25 checks passing (setup -0.123 ns on four
 clock-gate enables and -0.431 ns on two pixel outputs, port skew 3.31 ns,
 68 slew and 7 capacitance misses, 2 antenna nets). The views under `views/`
-are route-3's since the commit that records that run.
+are route-5's since the commit that records that run.
 
-### Since route-3
+### Since route-5
 
-Commits after `2e35ecc` that change the flow or its checks, not yet run
-through a layout:
-
-- `213bf40` gives every unbuffered scan input a buffer at stitching;
-- `944bf28` lets the own-check harness count a miss printed with a label
-  (`rc_fit: layer_rc.tcl: FAIL`) as open when it is pending; in route-3 it
-  counted the RC fit's miss as a failure;
-- `5ba4a7f` runs the ECO stage in two rounds, the second repairing on the
-  extraction of the first round's routes, and takes the placement estimate
-  after the incremental route starts; it has run as a second round on
-  route-3's layout only (trial eco-4, runs/eco-4.rst), so `make` at the head
-  gives a different ECO result from route-3's. On that round's layout a
-  sign-off run by hand found func setup met at every corner (+0.013 ns at
-  ss), 16 slew and no capacitance miss at ss, none at tt or ff, and no
-  antenna net; shift-mode output hold, the clocks, `scan_in[0]`'s buffer
-  and the die area stayed open.
+`5c50a81` removes the ECO stage's step that gave each pixel output
+register's other Q loads a buffer of their own: in route-5 it left the worst
+output register's Q at 0.085 pF (0.058 pF in the same layout's first
+sign-off, without it), and the second round buffered its own buffers. The
+head has not run through a layout, so `make` at the head gives a different
+ECO result from route-5's.
 
 Weaknesses found and not fixed:
 
-- An ECO round repairs on the parasitics from before its own routes: in
-  route-3 its slew repair resized one cell whose net it then routed again
-  with a detour (0.042 to 0.133 pF), and that path failed by 0.939 ns.
-  `5ba4a7f` adds a second round (trial eco-4); a round's own re-routes stay
-  unseen until the next.
-- With the placement estimate taken before the incremental route started
-  (route-3's order), the repair stopped on GRT-0703 in run route-3b and on
-  EST-0104 in the first session of trial eco-4; `5ba4a7f` changes the order,
-  which has not run through a whole flow.
-- No pclk tree tried has a mean near the 2.5 ns at ss that both the port
-  skew rule and the output budget need (runs/cts-2.rst).
+- An ECO round repairs on the parasitics from before its own routes; the
+  second round's own re-routes stay unseen (route-5: 18 slew misses left).
+- The pixel branch trim moves the branch in whole `clkbuf_16` stages of
+  about 0.21 ns and tunes only the last stage's buffer; between the window
+  and the output budget the route-5 layout left about 0.015 ns in the ECO
+  stage's estimate, so the result turns on the extraction.
+- The flow's own tree does not balance free against gated registers (0.39
+  ns apart in trial f6b), so scan chain ends need delay cells in the ECO
+  stage; the ECO stage upsizes tree leaves but no clock gate or SRAM clock
+  cell for clock-pin slew.
+- Route-5's first part ran with scripts that changed under it between
+  stages (runs/route-5.rst); its own checks were stopped, and its second
+  part is the record.
 
 Runs recorded and set aside: margins-1 and eco-2 (from the release's
-databases; runs/margins-1.rst, runs/eco-2.rst), eco-3 (the ECO stage with
-estimates on margins-1's layout, runs/eco-3.rst), and route-3b (the flow's
-own pclk tree, `PCLK_TREE=own`, runs/cts-2.rst), whose ECO stage stopped in
-setup repair (GRT-0703).
+databases; runs/margins-1.rst, runs/eco-2.rst), eco-3 (runs/eco-3.rst),
+route-3b (runs/cts-2.rst), eco-4 (runs/eco-4.rst), cts-3 (clock tree trials,
+runs/cts-3.rst) and route-4 (runs/route-4.rst).
 
 ## Targets and results
 
-Figures come from run route-3 (commit `2e35ecc`) unless the last column names another run;
+Figures come from run route-5 (commits `c508379` and `2841ded`) unless the row names another run;
 `runs/index.rst` lists each run with its commit.
 
 | Target | Specification | Result | Source |
@@ -136,20 +133,20 @@ Figures come from run route-3 (commit `2e35ecc`) unless the last column names an
 | Aging read to write-back | at most 5 pclk cycles | 5 | `bench_aging_rmw_cycles` |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | mutants, doc/testplan.rst |
-| Cells | about 37,000 planned, 74,000 ceiling | 65,346 at synthesis; 62,169 in the layout without buffers and ties; cell area 0.626 mm2 | size, runs/signoff.csv |
+| Cells | about 37,000 planned, 74,000 ceiling | 65,346 at synthesis; 62,169 in route-3's layout without buffers and ties; cell area 0.580 mm2 in route-5's layout | size, runs/signoff.csv |
 | Starting utilization | 45% | 28.2% at floorplan (pending); the 45% outlines overflow by 73,174 and 71,056 | `scripts/utilization.tcl`; runs grt-5, grt-6 |
 | Outline | about 3:2, long edge west, die at most 3.76 mm2 | core 1,856.56 x 2,600.32 um, die 1,876.8 x 2,622.08 um (1.4:1, 4.92 mm2, pending) | goals |
-| pclk setup at ss, routed and extracted | 13.333 ns, 0.4 ns uncertainty, 5% derate | WNS -0.939 ns on 1 endpoint after the ECO stage (pending); +0.075 ns before it (ECO stage's extraction); +2.290 ns at tt, +2.994 ns at ff | slack |
-| Hold at ss, tt and ff | met | registers +0.431, +0.186, +0.101 ns; pixel outputs in shift mode -1.605, -0.978, -0.680 ns (pending) | slack |
-| Port registers against the mean arrival | within 300 ps | 2.870 ns at ss, the pixel branch early (pending) | clocks |
-| Insertion delay to pixel output registers | under 2 ns at ss | 2.042 ns derated, on the pixel branch (pending) | own check `scripts/clock_tree.tcl` |
+| pclk setup at ss, routed and extracted | 13.333 ns, 0.4 ns uncertainty, 5% derate | WNS -0.186 ns on 3 pixel outputs (TNS -0.333 ns, pending); every other endpoint met; met at tt and ff; route-4 (tree builder's tree): +0.230 ns | slack |
+| Hold at ss, tt and ff | met | met in both modes at every corner, +0.059 ns worst, the shift-mode pixel outputs included (route-4: -1.541 ns on those) | slack |
+| Port registers against the mean arrival | within 300 ps (sign-off: 500 ps with macros) | within sign-off's 0.5 ns at every corner in both modes; the pixel registers 0.21 to 0.48 ns before the mean of 2.738 ns at ss (own check, pending against 0.3 ns) | clocks, own check `scripts/clock_tree.tcl` |
+| Insertion delay to pixel output registers | under 2 ns at ss | 2.650 ns derated, the branch held within 0.5 ns of the mean (pending) | own check `scripts/clock_tree.tcl` |
 | Global route overflow | none | 0 | flow log |
-| Antenna | none | 1 net (pending) | antenna |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna, slack, clocks, electrical and the die-area goal open, in signoff/pending; `rebuilt` failed on the release's committed views (replaced since) | route-3 |
-| Static IR drop | within 3% per rail | 0.24% (4.3 mV), estimate on the SRAMs' Liberty power; power 145.4 mW | ir, power |
-| Layer RC fit | within 10% on 95% of nets over 100 um | 39.2% of 6,297 nets (pending) | own check `scripts/rc_fit.tcl` |
-| Setup shift from global route to extraction | within 0.3 ns | 0.302 ns with the stage margins applied; no endpoint fails after extraction (pending) | own check `scripts/stage_margins.tcl` |
-| Bench time | 40 s | 48 s in route-3, 49 s in the release run, 42 s in CI | bench |
+| Antenna | none | 0 nets (route-4 and route-5) | antenna |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks (slew at tt), electrical and the die-area goal open, in signoff/pending; `rebuilt` failed on route-3's committed views (replaced since), `antenna` on its empty pending row (removed since) | route-5 |
+| Static IR drop | within 3% per rail | 0.11% (1.95 mV), estimate on the SRAMs' Liberty power; power 136.4 mW | ir, power |
+| Layer RC fit | within 10% on 95% of nets over 100 um | 39.8% of 6,276 nets (pending) | own check `scripts/rc_fit.tcl` |
+| Setup shift from global route to extraction | within 0.3 ns | 0.178 ns (-0.080 to -0.258 ns) with the stage margins applied | own check `scripts/stage_margins.tcl` |
+| Bench time | 40 s | 48 s in route-3, 49 s in the release run, 42 s in CI (not read from route-5) | bench |
 
 ## Tools
 
