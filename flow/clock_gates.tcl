@@ -8,29 +8,11 @@
 # With the flow's own pclk tree (PCLK_TREE=own) a gate drives its registers without a subtree,
 # and at most 8 keep the clock pins' slew near 130 ps at tt (sdlclkp_4 into 40 fF)
 set gate_group_size [expr {[info exists ::env(PCLK_GATE_GROUP)] ? $::env(PCLK_GATE_GROUP) : [info exists ::env(PCLK_TREE)] && $::env(PCLK_TREE) eq "own" ? 8 : 16}]
+# A group's registers span at most PCLK_GATE_SPAN um in width plus height (clock_groups.tcl)
+set gate_group_span [expr {[info exists ::env(PCLK_GATE_SPAN)] ? $::env(PCLK_GATE_SPAN) : 150}]
+source $::env(FLOW_DIR)/clock_groups.tcl
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-
-# Split a list of instances along its longer side until each group is small enough
-proc split_groups {insts limit} {
-  if {[llength $insts] <= $limit} { return [list $insts] }
-  set xs {}
-  set ys {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set keyed {}
-  foreach inst $insts { lappend keyed [list [lindex [$inst getLocation] $axis] $inst] }
-  set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_groups [lrange $sorted $half end] $limit]]
-}
 
 # Centre of a group of instances
 proc group_centre {insts} {
@@ -54,12 +36,13 @@ foreach gate [$block getInsts] {
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
-  if {[llength $sinks] <= $gate_group_size} continue
+  if {[llength $sinks] < 2} continue
 
   set sink_of {}
   foreach iterm $sinks { dict set sink_of [$iterm getInst] $iterm }
   set insts [dict keys $sink_of]
-  set groups [split_groups $insts $gate_group_size]
+  set groups [clock_groups::split $insts $gate_group_size $gate_group_span]
+  if {[llength $groups] == 1} continue
   set name [$gate getName]
 
   # Keep the first group on the original gate, upsized and moved to that group's centre;
@@ -92,4 +75,4 @@ foreach gate [$block getInsts] {
 }
 global_connect
 detailed_placement
-puts "clock_gates: $split gates split into $added more copies of at most $gate_group_size registers each"
+puts "clock_gates: $split gates split into $added more copies of at most $gate_group_size registers within $gate_group_span um each"

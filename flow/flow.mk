@@ -44,7 +44,7 @@ FLOW_HOOKS_FLOORPLAN = $(addprefix $(FLOW_ROOT)/flow/,geometry.tcl patterns.tcl 
 	macros.tcl tapcell.tcl pdn.tcl routing_layers.tcl)
 FLOW_HOOKS_PLACE = $(addprefix $(FLOW_ROOT)/flow/,global_place.tcl band_registers.tcl port_registers.tcl stitch.tcl checks.tcl padding.tcl \
 	detail_place_post.tcl)
-FLOW_HOOKS_CTS = $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_gates.tcl post_cts.tcl clock_pins.tcl sram_clock.tcl pixel_clock.tcl padding.tcl \
+FLOW_HOOKS_CTS = $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_gates.tcl clock_groups.tcl post_cts.tcl clock_pins.tcl sram_clock.tcl pixel_clock.tcl padding.tcl \
 	stage_margins.tcl layer_rc.tcl pclk_tree.tcl)
 FLOW_HOOKS_GRT = $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl post_global_route.tcl routing_layers.tcl padding.tcl \
 	stage_margins.tcl)

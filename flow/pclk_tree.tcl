@@ -15,20 +15,26 @@
 # the root, so each repeated level adds one inversion to every path; the root is a clkinv_16
 # when that leaves an odd number, and is left out when the pin buffer can drive the top
 # repeaters itself. At ss a clkinv_16 takes about 0.25 ns into 0.2 pF, a clkbuf_16 0.48 ns.
-# The trials of runs/cts-3.rst set the defaults: fanout 6, upper levels from the second.
+# The trials of runs/cts-3.rst set the defaults: fanout 6, upper levels from the second. With
+# leaves bounded to 150 um (width plus height), the trials of runs/cts-4.rst took fanout 8, which
+# keeps three levels above the 378 leaves of route-5's placement (fanout 6 needed four, and the
+# mean rose 0.12 ns).
 # The tree builder builds ring_clk only (flow/cts.mk).
 #
 # Sinks: every pin on the pclk net before the tree is built, that is the clock gates' CLK pins
 # (each gate drives at most 8 registers, clock_gates.tcl) and the free registers' CLK pins.
 # The SRAM clock pins were set aside by cts.tcl and are hung on the tree by sram_clock.tcl.
 
-# PCLK_LEAF_SIZE, PCLK_TREE_FANOUT and PCLK_REPEAT_FROM override the defaults (trials)
+# PCLK_LEAF_SIZE, PCLK_LEAF_SPAN, PCLK_TREE_FANOUT and PCLK_REPEAT_FROM override the defaults
+# (trials). A leaf's sinks span at most PCLK_LEAF_SPAN um in width plus height (clock_groups.tcl).
 proc pclk_tree_setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
 set pclk_leaf_size [pclk_tree_setting PCLK_LEAF_SIZE 16]
-set pclk_tree_fanout [pclk_tree_setting PCLK_TREE_FANOUT 6]
+set pclk_leaf_span [pclk_tree_setting PCLK_LEAF_SPAN 150]
+set pclk_tree_fanout [pclk_tree_setting PCLK_TREE_FANOUT 8]
 set pclk_repeat_from [pclk_tree_setting PCLK_REPEAT_FROM 2]
+source $::env(FLOW_DIR)/clock_groups.tcl
 set block [ord::get_db_block]
 set pclk_net [$block findNet pclk]
 if {$pclk_net eq "NULL"} { error "pclk_tree: no net pclk" }
@@ -36,40 +42,12 @@ set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set level_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set root_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
-# Location of an instance's centre
-proc pclk_tree_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Split items ({inst payload} pairs) along the longer side until each group holds at most limit
-proc pclk_tree_groups {items limit} {
-  if {[llength $items] <= $limit} { return [list $items] }
-  set xs {}
-  set ys {}
-  foreach item $items {
-    lassign [pclk_tree_centre [lindex $item 0]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed [lmap item $items { list [lindex [pclk_tree_centre [lindex $item 0]] $axis] $item }]
-  set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
-  # Split into parts that are whole multiples of limit where possible, so groups stay full
-  set groups_needed [expr {([llength $sorted] + $limit - 1) / $limit}]
-  set first [expr {(($groups_needed + 1) / 2) * $limit}]
-  if {$first >= [llength $sorted]} { set first [expr {[llength $sorted] / 2}] }
-  return [concat [pclk_tree_groups [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-    [pclk_tree_groups [lrange $sorted $first end] $limit]]
-}
-
 # Make one driver for a group of input pins, at the group's centroid
 proc pclk_tree_driver {block master name pins} {
   set sum_x 0
   set sum_y 0
   foreach pin $pins {
-    lassign [pclk_tree_centre [$pin getInst]] x y
+    lassign [clock_groups::centre [$pin getInst]] x y
     incr sum_x $x
     incr sum_y $y
   }
@@ -102,7 +80,7 @@ set level 0
 set current {}
 set index 0
 set level_drivers {}
-foreach group [pclk_tree_groups $sinks $pclk_leaf_size] {
+foreach group [clock_groups::split $sinks $pclk_leaf_size $pclk_leaf_span] {
   set pins [lmap item $group { lindex $item 1 }]
   set driver [pclk_tree_driver $block $leaf_master "pclk_tree_l0_$index" $pins]
   lappend current [list $driver [$driver findITerm A]]
@@ -116,7 +94,7 @@ while {[llength $current] > $pclk_tree_fanout} {
   incr level
   set next {}
   set index 0
-  foreach group [pclk_tree_groups $current $pclk_tree_fanout] {
+  foreach group [clock_groups::split $current $pclk_tree_fanout] {
     set pins [lmap item $group { lindex $item 1 }]
     set driver [pclk_tree_driver $block $level_master "pclk_tree_l${level}_$index" $pins]
     lappend next [list $driver [$driver findITerm A]]
@@ -147,10 +125,10 @@ proc pclk_tree_loads {driver} {
 
 # Wire a driver reaches: the sum of its loads' distances, in um
 proc pclk_tree_star_length {driver} {
-  lassign [pclk_tree_centre $driver] x0 y0
+  lassign [clock_groups::centre $driver] x0 y0
   set total 0
   foreach load [pclk_tree_loads $driver] {
-    lassign [pclk_tree_centre [$load getInst]] x y
+    lassign [clock_groups::centre [$load getInst]] x y
     incr total [expr {abs($x - $x0) + abs($y - $y0)}]
   }
   return [expr {double($total) / [[ord::get_db_tech] getDbUnitsPerMicron]}]

@@ -11,6 +11,10 @@ set group_size 16
 # A gate copy drives at most 8: in run route-3b a copy with 15 registers gave them a 0.58 ns
 # clock slew at ss and a clock-to-output of 1.34 ns on the pixel outputs
 set gate_group_size 8
+# and a group spans at most 150 um in width plus height (clock_groups.tcl): in run route-5 a
+# copy of 7 over 41 x 310 um gave 242 ps of clock-pin slew at tt
+set group_span 150
+source $::env(FLOW_DIR)/clock_groups.tcl
 set branch_root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
@@ -18,13 +22,19 @@ set pin_net [[$block findBTerm pclk] getNet]
 if {[$block findInst pclk_pin_buffer] eq "NULL"} { error "pixel_clock: no pclk_pin_buffer; clock_pins.tcl must run first" }
 
 # Find the registers behind and in front of the pixel ports
+# (an output register is one that drives a pixel output, whatever else it captures)
 set registers {}
-foreach pin [concat [get_fanout -from [get_ports {pix_in_*}] -endpoints_only -flat] \
-  [get_fanin -to [get_ports {pix_out_*}] -startpoints_only -flat]] {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {$cell eq ""} continue
-  set inst [sta::sta_to_db_inst $cell]
-  if {[$inst findITerm CLK] ne "NULL"} { dict set registers [$inst getName] $inst }
+set output_registers {}
+foreach {side pins} [list input [get_fanout -from [get_ports {pix_in_*}] -endpoints_only -flat] \
+  output [get_fanin -to [get_ports {pix_out_*}] -startpoints_only -flat]] {
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    dict set registers [$inst getName] $inst
+    if {$side eq "output"} { dict set output_registers [$inst getName] 1 }
+  }
 }
 if {[dict size $registers] == 0} { error "pixel_clock: no pixel port registers found" }
 
@@ -43,20 +53,6 @@ proc clock_gate_above {iterm} {
   return ""
 }
 
-# Split a list of instances along its longer side until each group is small enough
-proc branch_groups {insts limit} {
-  if {[llength $insts] <= $limit} { return [list $insts] }
-  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
-  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed [lmap inst $insts { list [lindex [$inst getLocation] $axis] $inst }]
-  set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [branch_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [branch_groups [lrange $sorted $half end] $limit]]
-}
-
 proc centroid {insts} {
   set sum_x 0
   set sum_y 0
@@ -68,16 +64,17 @@ proc centroid {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
-# Sort the registers by the enable and test enable of their gate, free ones apart
+# Sort the registers by side, and by the enable and test enable of their gate, free ones apart
 set classes {}
 set old_nets {}
 dict for {name inst} $registers {
+  set side [expr {[dict exists $output_registers $name] ? "output" : "input"}]
   set gate [clock_gate_above [$inst findITerm CLK]]
   if {$gate eq ""} {
-    dict lappend classes free $inst
+    dict lappend classes [list $side free] $inst
   } else {
     set key [list [[$gate findITerm GATE] getNet] [[$gate findITerm SCE] getNet]]
-    dict lappend classes $key $inst
+    dict lappend classes [list $side $key] $inst
   }
   dict set old_nets [[[$inst findITerm CLK] getNet] getName] 1
 }
@@ -93,8 +90,10 @@ $branch_root setPlacementStatus PLACED
 
 # Give each placed group its leaf buffer or gate copy
 set leaves 0
-dict for {key insts} $classes {
-  foreach group [branch_groups $insts [expr {$key eq "free" ? $group_size : $gate_group_size}]] {
+set input_leaves {}
+dict for {class insts} $classes {
+  lassign $class side key
+  foreach group [clock_groups::split $insts [expr {$key eq "free" ? $group_size : $gate_group_size}] $group_span] {
     set name "pclk_port_leaf_$leaves"
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
@@ -117,8 +116,36 @@ dict for {key insts} $classes {
     }
     $leaf setLocation {*}[centroid $group]
     $leaf setPlacementStatus PLACED
+    if {$side eq "input"} { lappend input_leaves $leaf }
     incr leaves
   }
+}
+
+# The input registers' leaves hang one clkbuf_16 below the root, one for each placed group of at
+# most six, and the output registers' leaves on the root itself. Sign-off holds every pixel port
+# register within 0.5 ns of the pclk mean, and the pixel outputs must meet setup from the pclk
+# pin, so the output registers want the early side of that window, while the input registers,
+# whose paths start at the pin with most of the period, can sit anywhere in it. In run route-5,
+# with every leaf on the root, the input registers came 0.43 to 0.49 ns before the mean and
+# held the branch at the window's early edge, and the output registers 0.21 to 0.45 ns before
+# it, with 0.186 ns of output setup missing.
+set repeaters 0
+foreach group [clock_groups::split $input_leaves 6] {
+  if {[llength $group] == 0} continue
+  set name "pclk_port_branch_$repeaters"
+  set repeater [odb::dbInst_create $block $branch_root_master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect $branch_net
+  [$repeater findITerm X] connect $net
+  foreach leaf $group {
+    set input [$leaf findITerm [expr {[$leaf findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    $input disconnect
+    $input connect $net
+  }
+  $repeater setLocation {*}[centroid $group]
+  $repeater setPlacementStatus PLACED
+  incr repeaters
 }
 
 # Remove tree cells left without loads
@@ -144,7 +171,7 @@ while {[llength $pending] > 0} {
   incr removed
   if {$above ne "NULL"} { lappend pending [$above getName] }
 }
-puts "pixel_clock: [dict size $registers] port registers on pclk_port_root, $leaves leaf cells, $removed tree cells removed"
+puts "pixel_clock: [dict size $registers] port registers on pclk_port_root, $repeaters repeaters, $leaves leaf cells, $removed tree cells removed"
 
 # Delay the branch toward the tree's mean arrival, as far as the output budget allows
 # Called once the constraints are read against the tree. Each step puts one more clkbuf_16

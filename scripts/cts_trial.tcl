@@ -30,12 +30,19 @@ clock_tree_synthesis {*}$::env(CTS_ARGS)
 if {[info exists ::env(PCLK_TREE)] && $::env(PCLK_TREE) eq "own"} { source $::env(FLOW_DIR)/pclk_tree.tcl }
 source $::env(FLOW_DIR)/clock_pins.tcl
 source $::env(FLOW_DIR)/sram_clock.tcl
+source $::env(FLOW_DIR)/pixel_clock.tcl
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
 
-# Measure pclk at ss
+# Set the pixel branch delay as post_cts.tcl does, then measure pclk at ss
 set ::clock_tree_built 1
 read_sdc $root/constraints/comp_engine.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+pixel_branch_pad 2.7e-9
 set latencies [dict get [::clock_arrival::latencies] pclk]
 set values [lmap {pin corners} $latencies { dict get $corners slow }]
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -58,6 +65,32 @@ foreach {name values} [list gated $gated free $free] {
     puts [format "cts_trial: %s %d sinks, mean %.3f ns" $name [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]]
   }
 }
+
+# The pixel port registers against the mean, and the pixel outputs' setup at ss
+set branch [dict create input {} output {}]
+dict for {pin corners} $latencies {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {![string match pclk_port_leaf_* [$net getName]]} continue
+  set cell [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+  dict lappend branch [expr {[dict exists $output_registers $cell] ? "output" : "input"}] [dict get $corners slow]
+}
+dict for {side values} $branch {
+  if {[llength $values] == 0} continue
+  puts [format "cts_trial: pixel %s registers %d, %.3f to %.3f ns before the mean" $side [llength $values] \
+    [expr {($mean - [tcl::mathfunc::max {*}$values]) * 1e9}] [expr {($mean - [tcl::mathfunc::min {*}$values]) * 1e9}]]
+}
+set path [lindex [find_timing_paths -to [get_ports pix_out_*] -corner slow -path_delay max] 0]
+if {$path ne ""} { puts [format "cts_trial: pixel output setup at ss %.3f ns" [get_property $path slack]] }
+
+# Clock-pin slew at ss by estimate: the worst, and the pins over 0.25 ns (about 150 ps at tt)
+set worst_slew 0.0
+set slow_pins 0
+dict for {pin corners} $latencies {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} { set worst_slew $slew }
+  if {$slew > 0.25} { incr slow_pins }
+}
+puts [format "cts_trial: clock-pin slew at ss worst %.3f ns, %d pins over 0.25 ns" $worst_slew $slow_pins]
 
 # REPORT=1: the clock path to the latest sink, stage by stage
 if {[info exists ::env(REPORT)] && $::env(REPORT) eq "1"} {
