@@ -296,6 +296,17 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - not run
      - 0.452
      - cts-3
+   * - cts-4
+     - ``scripts/cts_trial.tcl`` of ``5059aef`` and ``6281013``, on route-5's placement
+     - clock tree trials (placement estimate)
+     - not counted
+     - not timed (pixel output setup before repair -0.679 to -0.539 ns, comparison only)
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 0.452
+     - cts-4
    * - route-4
      - ``c8f7098``, empty build folder
      - GDS, views, whole sign-off (SIGNOFF FAIL: antenna row, rebuilt) and own checks
