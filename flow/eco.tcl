@@ -156,16 +156,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef($corner)
 }
 
-# Scan chain ends, clock leaves and the pixel branch's last stage (pixel_trim.tcl); buffers
-# first, then the swaps by the resizer. Run route-5 also gave each pixel output register's other
-# Q loads a buffer of their own; placed at the register and legalized, it left Q slower
-# (0.085 pF on the worst, 0.058 pF without it), and the step is gone.
-if {$pixel_trim} {
-  pixel_trim::delay_chain_ends $block
-  pixel_trim::leaf_slew $block
-  pixel_trim::tune $block
-}
-
 # Buffer the SRAM pins found above
 set micron [$block getDbUnitsPerMicron]
 set count 0
@@ -196,6 +186,18 @@ foreach name $antenna_pins {
   incr count
 }
 puts "eco: $count antenna buffers inserted"
+
+# Scan chain ends, clock leaves and the pixel branch's last stage (pixel_trim.tcl). Every buffer
+# goes in before the resizer's first swap: in run route-6a's first round the antenna buffers
+# above came after the trim's swaps, and insert_buffer stopped on EST-0104 (inconsistent
+# parasitics state). Run route-5 also gave each pixel output register's other Q loads a buffer
+# of their own; placed at the register and legalized, it left Q slower (0.085 pF on the worst,
+# 0.058 pF without it), and the step is gone.
+if {$pixel_trim} {
+  pixel_trim::delay_chain_ends $block
+  pixel_trim::leaf_slew $block
+  pixel_trim::tune $block
+}
 
 set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 10}]
 set cap_margin [expr {[env_var_exists_and_non_empty ECO_CAP_MARGIN] ? $::env(ECO_CAP_MARGIN) : 10}]
