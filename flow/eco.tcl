@@ -193,10 +193,16 @@ puts "eco: $count antenna buffers inserted"
 # parasitics state). Run route-5 also gave each pixel output register's other Q loads a buffer
 # of their own; placed at the register and legalized, it left Q slower (0.085 pF on the worst,
 # 0.058 pF without it), and the step is gone.
+# The repair then starts from the estimate and the SPEF read once more: after the trim's swaps,
+# route-6a's second round stopped in repair_design on EST-0104 as well.
 if {$pixel_trim} {
   pixel_trim::delay_chain_ends $block
   pixel_trim::leaf_slew $block
   pixel_trim::tune $block
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef($corner)
+  }
 }
 
 set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 10}]
