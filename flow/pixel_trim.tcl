@@ -66,7 +66,10 @@ proc pixel_trim::measure {block} {
   dict for {pin corners} $latencies {
     set time [dict get $corners slow]
     set total [expr {$total + $time}]
-    set inst [get_name [get_cells -of_objects $pin]]
+    # The database's name: the timer's escapes the brackets of a bus register's name, and
+    # route-5 and route-6a matched only the branch registers without brackets (route-6a's
+    # trim read its branch at 2.64 to 2.69 ns, sign-off its output registers at 2.21 ns)
+    set inst [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
     if {$inst in $branch} {
       set early [expr {$early eq "" ? $time : min($early, $time)}]
       set late [expr {$late eq "" ? $time : max($late, $time)}]
