@@ -152,7 +152,7 @@ Second review
      - An insertion-delay limit of 2 ns at the slow corner joins the 300 ps
        skew rule for the clock tree, checked by the project's own clock script
        once the tree is built.
-     - ``scripts/clock_tree.tcl`` on the clock tree of ``198ddb7``: port registers within 0.12 ns of the mean, but 4.56 ns of insertion to the pixel output registers at ss. On the routed and extracted layout (runs/route-1.rst) the same script reads 4.96 ns, and 14 port registers lie more than 0.3 ns from the mean. With the pixel branch of route-2 it reads 2.36 ns, and every pixel port register lies 2.3 to 3.3 ns before the mean. On run route-3 (far port registers placed at their ports, runs/route-3.rst) it reads 2.042 ns, with the port registers 2.41 to 2.82 ns before a mean of 4.36 ns; the flow's own inverter tree lowered the mean to 3.87 ns but put 2.93 ns on the output registers (run route-3b, runs/cts-2.rst). With repeaters on that tree's upper levels (runs/cts-3.rst) and the branch set again on the extracted layout, run route-5 reads a mean of 2.738 ns, 2.650 ns to the output registers and the pixel registers 0.21 to 0.48 ns before the mean, within sign-off's 0.5 ns but not the 0.3 ns here (runs/route-5.rst). Missed, in signoff/pending.
+     - ``scripts/clock_tree.tcl`` on the clock tree of ``198ddb7``: port registers within 0.12 ns of the mean, but 4.56 ns of insertion to the pixel output registers at ss. On the routed and extracted layout (runs/route-1.rst) the same script reads 4.96 ns, and 14 port registers lie more than 0.3 ns from the mean. With the pixel branch of route-2 it reads 2.36 ns, and every pixel port register lies 2.3 to 3.3 ns before the mean. On run route-3 (far port registers placed at their ports, runs/route-3.rst) it reads 2.042 ns, with the port registers 2.41 to 2.82 ns before a mean of 4.36 ns; the flow's own inverter tree lowered the mean to 3.87 ns but put 2.93 ns on the output registers (run route-3b, runs/cts-2.rst). With repeaters on that tree's upper levels (runs/cts-3.rst) and the branch set again on the extracted layout, run route-5 reads a mean of 2.738 ns, 2.650 ns to the output registers and the pixel registers 0.21 to 0.48 ns before the mean, within sign-off's 0.5 ns but not the 0.3 ns here (runs/route-5.rst). Run route-6a reads 2.424 ns to the output registers against a mean of 2.803 ns, the output registers 0.49 to 0.63 ns before it (runs/route-6.rst). Missed, in signoff/pending.
 
 Floorplan review at the 45% outline
 -----------------------------------
@@ -227,7 +227,12 @@ the views; the covering column gives what the runs measured.
        (runs/route-3.rst). On route-5, with the flow's own tree and the
        branch set again in the ECO stage, the port skew is within sign-off's
        limit at every corner and three pixel outputs miss setup by up to
-       0.186 ns (runs/route-5.rst).
+       0.186 ns (runs/route-5.rst). On route-6a, with the input registers
+       one repeater below the branch root and the outputs on it, every
+       pixel output meets setup at ss (+0.255 ns), but the ECO stage's trim,
+       which then matched only registers without brackets in their names,
+       left the output registers 0.677 ns before the mean (runs/route-6.rst;
+       fixed in ``98c4343``, not yet through sign-off).
    * - F-7
      - Medium
      - The prose put addr0 on the west edge and addr1 on the east edge, but

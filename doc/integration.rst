@@ -21,14 +21,16 @@ table names its source; a figure marked route 2 is from that run and holds
 for the release too, since the ECO stage moved only 78 cells and left the
 outline, pins and grid as they were.
 
-Since the record *Route 5: the flow's own pclk tree, set again on the
-extracted layout*, the Liberty models under ``views/`` are those of run
-route-5 (commit ``2841ded``), whose layout has the same outline, pins and
-grid (the abstract LEF is unchanged); release 1.0's models stay in the tag
-``release-1.0``. This guide has not been rewritten for route-5: its timing
-figures are the release's. Route-5's pclk tree is the flow's own, with a
-mean insertion delay of about 2.76 ns at ss against 4.36 ns in route-4, so
-the models' clock-to-output and setup arcs differ from the release's.
+Since the record *Route 6: clock groups bounded in extent, the pixel
+branch split by side*, the Liberty models under ``views/`` are those of
+run route-6a (commit ``eed3b57``), whose layout has the same outline, pins
+and grid as the release's (the abstract LEF is unchanged); release 1.0's models stay
+in the tag ``release-1.0``. This guide has not been rewritten for route-6a:
+its timing figures are the release's. Route-6a's pclk tree is the flow's
+own, with a mean insertion delay of about 2.89 ns at ss against 4.36 ns in
+route-4, and its pixel output registers are clocked 0.68 ns before that
+mean, so the models' clock-to-output and setup arcs differ from the
+release's.
 
 Views
 -----

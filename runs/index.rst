@@ -329,3 +329,25 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - 0 (router); kit deck clean; 0 antenna nets
      - 0.452 (0.580 in the layout)
      - route-5
+   * - route-6a
+     - ``6281013`` to detailed route, ECO stage and after at ``eed3b57``
+     - GDS, views, whole sign-off (SIGNOFF FAIL: rebuilt) and own checks
+     - 65,346 at synthesis
+     - -0.117 (sign-off, ss; one endpoint; pixel outputs +0.255)
+     - -0.117
+     - func met (+0.127); shift-mode pixel outputs at ff -0.037
+     - 0
+     - 0 (router); kit deck clean; 0 antenna nets
+     - 0.452 (0.582 in the layout)
+     - route-6
+   * - route-6b
+     - ``6281013`` with 100 um clock groups
+     - stopped in detailed routing (pclk mean 3.102 ns at ss by estimate)
+     - 65,346 at synthesis
+     - not timed
+     - not timed
+     - not run
+     - 0
+     - not run
+     - 0.452
+     - route-6
