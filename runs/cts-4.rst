@@ -210,6 +210,40 @@ Reading
   same with ``PCLK_LEAF_SPAN=100 PCLK_GATE_SPAN=100``) judge it after
   extraction.
 
+After route-6a
+--------------
+
+The same probe on route-6a's final layout (runs/route-6.rst) found every
+one of the 352 register clock pins over 150 ps at tt behind one of 44 split
+clock gates (``sdlclkp_4``) with 8 registers each, up to 186 ps; no tree
+leaf remained among them. Two more trials on route-6a's placement, with
+``scripts/cts_trial.tcl`` now also counting pins over 0.20 ns at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Settings
+     - Gate copies
+     - pclk mean at ss (ns)
+     - Pixel output setup, placement (ns)
+     - Clock pins over 0.25 / over 0.20 ns at ss, worst (ns)
+   * - g8
+     - ``98c4343`` (gates of at most 8)
+     - 739
+     - 2.761
+     - -0.580
+     - 16 / 1,216, 0.261
+   * - g6
+     - ``PCLK_GATE_GROUP=6``
+     - 896
+     - 2.755
+     - -0.572
+     - 0 / 175, 0.222
+
+Gates of at most 6 registers are the default after ``98c4343``; no routed
+run has used them yet.
+
 Weaknesses
 ----------
 

@@ -83,14 +83,18 @@ set path [lindex [find_timing_paths -to [get_ports pix_out_*] -corner slow -path
 if {$path ne ""} { puts [format "cts_trial: pixel output setup at ss %.3f ns" [get_property $path slack]] }
 
 # Clock-pin slew at ss by estimate: the worst, and the pins over 0.25 ns (about 150 ps at tt)
+# and over 0.20 ns (route-6a: 352 pins over 150 ps at tt after extraction, against 40 over 0.25 ns
+# at ss by this estimate on its placement)
 set worst_slew 0.0
 set slow_pins 0
+set slower_pins 0
 dict for {pin corners} $latencies {
   set slew [get_property $pin slew_max]
   if {$slew > $worst_slew} { set worst_slew $slew }
   if {$slew > 0.25} { incr slow_pins }
+  if {$slew > 0.20} { incr slower_pins }
 }
-puts [format "cts_trial: clock-pin slew at ss worst %.3f ns, %d pins over 0.25 ns" $worst_slew $slow_pins]
+puts [format "cts_trial: clock-pin slew at ss worst %.3f ns, %d pins over 0.25 ns, %d over 0.20 ns" $worst_slew $slow_pins $slower_pins]
 
 # REPORT=1: the clock path to the latest sink, stage by stage
 if {[info exists ::env(REPORT)] && $::env(REPORT) eq "1"} {
