@@ -351,3 +351,14 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - not run
      - 0.452
      - route-6
+   * - eco-5
+     - ECO stage of ``98c4343`` on a copy of route-6a's routed database
+     - ECO stage, two rounds
+     - not counted
+     - -0.766 after the rounds (ECO stage's report, ss; pixel outputs +0.04)
+     - not read
+     - +0.589 ss, +0.078 ff
+     - not run
+     - 0 (router)
+     - 0.452
+     - route-6

@@ -155,3 +155,55 @@ Reading
   it: a resized cell moved 37.6 um by legalization, its net routed again at
   0.293 pF, and the second round's repair, on estimates for its own routes,
   left 0.117 ns.
+
+Trial eco-5: the trim's fix on route-6a's routed database
+---------------------------------------------------------
+
+The ECO stage's two rounds of ``98c4343`` (the trim matching the branch
+registers by their database names), run by their commands (the ORFS ``run``
+target with ``flow/eco.tcl``, as ``flow/flow.mk`` runs them) on a copy of
+route-6a's ``5_3_fillcell.odb`` and its parasitics, 8 threads, from 00:00.
+No finish, views or sign-off ran; the figures are the ECO stage's own (its
+extraction with the kit's rules, the flow's Liberty and SDC, ss and ff).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Pixel branch trim
+     - After the round (ss)
+   * - 1
+     - mean 2.883 ns, branch 2.400 to 2.885 ns (route-6a's trim read 2.828
+       to 2.885), output setup +0.052 ns; no change (least margin
+       0.017 ns); last stage to ``clkbuf_2``
+     - setup -6.582 ns (TNS -18.148 ns) on ``u_zone.addr1_q[8]``,
+       ``[7]`` and ``[6]``, the path of route-6a's first round again; 60
+       cells added, 85 resized, 18 moved over 20 um by legalization (worst
+       134 um); 59 slew and 6 capacitance misses
+   * - 2
+     - mean 2.891 ns, branch 2.434 to 2.917 ns, output setup +0.034 ns; no
+       change (least margin 0.034 ns)
+     - setup -0.766 ns on ``u_zone.addr1_q[8]`` and -0.20 ns on ``[7]``;
+       pixel outputs +0.04 ns; hold +0.589 / +0.078 ns at ss / ff; 14 slew
+       and 2 capacitance misses
+
+With the whole branch in view, the trim keeps the output registers at
+2.434 ns, 0.457 ns before the mean by the ECO stage's figures, inside
+sign-off's 0.5 ns where route-6a put them 0.677 ns before it, and the
+pixel outputs keep setup. The first round's repair of the ``u_zone``
+address path is the other open cause: in both runs its legalization moved
+the changed cells of that path far (37.6 um in route-6a, up to 134 um
+here), their nets were routed again long, and the second round's repair,
+on estimates for its own routes, did not bring the path back. Bounding how
+far legalization may move a changed cell, or taking a change back when it
+moves too far, is the next change to the ECO stage; it has not been made.
+
+Weaknesses
+----------
+
+- Route-6a's ECO stage ran three times in its folder; the record is the
+  third run, at ``eed3b57``, on the databases of ``6281013``.
+- Trial eco-5 has no sign-off; its port-skew figure is the trim's own.
+- Route-6b was stopped, so the 100 um bound was not judged after routing.
+- The ``dout1[0]`` load of ``u_zone`` (51.6 fF against 27.56 fF) was not
+  traced.

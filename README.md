@@ -98,9 +98,17 @@ are route-6a's since the commit that records that run.
 
 `98c4343` has the pixel trim find the branch's registers by their database
 names. Trial eco-5 (runs/route-6.rst) reran the ECO stage's two rounds of
-that commit on a copy of route-6a's routed database; ECO_FIVE_RESULT. The
-head has not run through sign-off, so `make` at the head gives a different
-ECO result from route-6a's.
+that commit on a copy of route-6a's routed database: the trim then read the
+whole branch and kept the pixel output registers 0.457 ns before the pclk
+mean (0.677 ns in route-6a's sign-off) with the outputs' setup at +0.04 ns,
+but the first round's repair of the `u_zone` address path again moved its
+cells far and left that path -0.766 ns after the second round (ECO stage's
+figures; no sign-off ran on it).
+`3a5ca90` splits clock gates into copies of at most 6 registers, since
+every clock pin of route-6a over 150 ps at tt hung on a gate of 8 (runs/cts-4.rst,
+trials g8 and g6: 1,216 pins over 0.20 ns at ss by estimate to 175). The
+head has not run through a layout, so `make` at the head gives a different
+result from route-6a's from the clock tree on.
 
 Weaknesses found and not fixed:
 
