@@ -356,7 +356,7 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - ECO stage, two rounds
      - not counted
      - -0.766 after the rounds (ECO stage's report, ss; pixel outputs +0.04)
-     - not read
+     - -0.970
      - +0.589 ss, +0.078 ff
      - not run
      - 0 (router)
