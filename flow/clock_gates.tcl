@@ -6,10 +6,11 @@
 # one for each placed group of at most gate_group_size registers, so that every gated
 # register sits one cell below the gate's clock pin.
 # With the flow's own pclk tree (PCLK_TREE=own) a gate drives its registers without a subtree,
-# at most 6 of them: in run route-6a every one of the 352 clock pins over 150 ps at tt hung on
-# one of 44 gates with 8 registers (up to 186 ps), and on its placement groups of 6 took the
-# pins over 0.20 ns at ss by estimate from 1,216 to 175 with the same pclk mean (runs/cts-4.rst)
-set gate_group_size [expr {[info exists ::env(PCLK_GATE_GROUP)] ? $::env(PCLK_GATE_GROUP) : [info exists ::env(PCLK_TREE)] && $::env(PCLK_TREE) eq "own" ? 6 : 16}]
+# at most 8 of them. In run route-6a every one of the 352 clock pins over 150 ps at tt hung on
+# one of 44 gates with 8 registers (up to 186 ps); groups of 6 took the pins over 0.20 ns at ss
+# by estimate from 1,216 to 175, but run route-7 with them overflowed in global routing
+# (runs/cts-4.rst), so 8 stays the default and PCLK_GATE_GROUP=6 is a setting to try again
+set gate_group_size [expr {[info exists ::env(PCLK_GATE_GROUP)] ? $::env(PCLK_GATE_GROUP) : [info exists ::env(PCLK_TREE)] && $::env(PCLK_TREE) eq "own" ? 8 : 16}]
 # A group's registers span at most PCLK_GATE_SPAN um in width plus height (clock_groups.tcl)
 set gate_group_span [expr {[info exists ::env(PCLK_GATE_SPAN)] ? $::env(PCLK_GATE_SPAN) : 150}]
 source $::env(FLOW_DIR)/clock_groups.tcl

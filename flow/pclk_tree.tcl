@@ -22,7 +22,7 @@
 # The tree builder builds ring_clk only (flow/cts.mk).
 #
 # Sinks: every pin on the pclk net before the tree is built, that is the clock gates' CLK pins
-# (each gate drives at most 6 registers, clock_gates.tcl) and the free registers' CLK pins.
+# (each gate drives at most 8 registers, clock_gates.tcl) and the free registers' CLK pins.
 # The SRAM clock pins were set aside by cts.tcl and are hung on the tree by sram_clock.tcl.
 
 # PCLK_LEAF_SIZE, PCLK_LEAF_SPAN, PCLK_TREE_FANOUT and PCLK_REPEAT_FROM override the defaults

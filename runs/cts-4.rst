@@ -241,8 +241,13 @@ leaf remained among them. Two more trials on route-6a's placement, with
      - -0.572
      - 0 / 175, 0.222
 
-Gates of at most 6 registers are the default after ``98c4343``; no routed
-run has used them yet.
+``3a5ca90`` made gates of at most 6 the default. Run route-7 (``make
+signoff SIGNOFF_FLAGS=--record NUM_CORES=7`` at ``3a5ca90``, empty build
+folder, from 00:26) then stopped in global routing on GRT-0116 with 24
+overflow (met3 13, met4 10, met2 1; wire 4.66 m), where route-6a with gates
+of 8 had none; the 157 more gate copies were not reasoned out against the
+channels before the run. The next commit puts the default back to 8;
+``PCLK_GATE_GROUP=6`` stays a setting to try with room made for it.
 
 Weaknesses
 ----------

@@ -362,3 +362,14 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - 0 (router)
      - 0.452
      - route-6
+   * - route-7
+     - ``3a5ca90`` (clock gates of at most 6), empty build folder
+     - stopped in global routing (GRT-0116)
+     - 65,346 at synthesis
+     - not timed
+     - not timed
+     - not run
+     - 24
+     - not run
+     - 0.452
+     - cts-4

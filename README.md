@@ -104,11 +104,12 @@ mean (0.677 ns in route-6a's sign-off) with the outputs' setup at +0.04 ns,
 but the first round's repair of the `u_zone` address path again moved its
 cells far and left that path -0.766 ns after the second round (ECO stage's
 figures; no sign-off ran on it).
-`3a5ca90` splits clock gates into copies of at most 6 registers, since
-every clock pin of route-6a over 150 ps at tt hung on a gate of 8 (runs/cts-4.rst,
-trials g8 and g6: 1,216 pins over 0.20 ns at ss by estimate to 175). The
-head has not run through a layout, so `make` at the head gives a different
-result from route-6a's from the clock tree on.
+Every clock pin of route-6a over 150 ps at tt hangs on a clock gate of 8
+registers; gates of 6 took the pins over 0.20 ns at ss by estimate from
+1,216 to 175 (runs/cts-4.rst, trials g8 and g6), but run route-7 with them
+(`3a5ca90`) stopped in global routing with 24 overflow, and the default is
+8 again. The head's flow differs from route-6a's in the ECO stage's trim
+only, and has not run through sign-off.
 
 Weaknesses found and not fixed:
 
