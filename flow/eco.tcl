@@ -39,9 +39,9 @@ proc eco_report {label} {
 }
 
 # One round: ECO_INPUT (the routed database by default) to ECO_OUTPUT (5_route.odb by default).
-# The flow runs two rounds (flow/flow.mk): the second repairs on the extraction of the first
-# round's own routes, which the first could only estimate (run route-3: a resized cell's net
-# routed again with a detour, 0.042 to 0.133 pF, and a path 0.939 ns short).
+# The flow runs three rounds (flow/flow.mk): each later one repairs on the extraction of the
+# round before it, whose own routes that round could only estimate (run route-3: a resized
+# cell's net routed again with a detour, 0.042 to 0.133 pF, and a path 0.939 ns short).
 set eco_input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_3_fillcell.odb"}]
 set eco_output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "5_route.odb"}]
 set eco_stem [expr {[env_var_exists_and_non_empty ECO_STEM] ? $::env(ECO_STEM) : "5_4_eco"}]
@@ -211,24 +211,82 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Legalize only the new and resized cells
+# Legalize the new and resized cells
 # Unchanged cells are locked for the placer and placed again after it, so that the routes
-# around them stay valid.
+# around them stay valid, except the combinational cells beside a changed one. With every
+# neighbour locked, a cell upsized among the packed address logic at an SRAM corner found its
+# nearest free sites 37.6 um away in run route-6a's first round (134 um in trial eco-5), and
+# its rerouted nets left the u_zone address registers -0.117 ns (-6.58 ns after trial eco-5's
+# first round). Free neighbours within ECO_FREE_X um across and ECO_FREE_ROWS rows up and
+# down let the placer shift a few of them by some sites instead; their nets are routed again
+# with the changed ones. Registers, latches, clock gates and clock buffers stay locked: a moved
+# register takes its reset and scan nets along.
 set wanted [dict create]
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   if {![dict exists $before $name] || [dict get $before $name] ne [eco_state $inst]} {
     dict set wanted $name [$inst getLocation]
-    continue
   }
+}
+proc eco_is_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+set free_x [expr {[env_var_exists_and_non_empty ECO_FREE_X] ? $::env(ECO_FREE_X) : 15.0}]
+set free_rows [expr {[env_var_exists_and_non_empty ECO_FREE_ROWS] ? $::env(ECO_FREE_ROWS) : 3}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach_x [expr {round($free_x * $micron)}]
+set reach_y [expr {$free_rows * $row_height}]
+set bin [expr {50 * $micron}]
+set boxes [dict create]
+foreach name [dict keys $wanted] {
+  set box [[$block findInst $name] getBBox]
+  set box [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+               [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+  for {set i [expr {[lindex $box 0] / $bin}]} {$i <= [lindex $box 2] / $bin} {incr i} {
+    for {set j [expr {[lindex $box 1] / $bin}]} {$j <= [lindex $box 3] / $bin} {incr j} {
+      dict lappend boxes $i,$j $box
+    }
+  }
+}
+proc eco_near {boxes bin inst} {
+  set box [$inst getBBox]
+  set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+  if {![dict exists $boxes $key]} { return 0 }
+  foreach near [dict get $boxes $key] {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { return 1 }
+  }
+  return 0
+}
+set sequential {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdlclkp*}
+set locked {}
+set neighbours {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $wanted $name]} continue
+  set master [[$inst getMaster] getName]
   # Tie cells stay free: on the layout of run margins-1 a locked conb_1 lost its padding
   # (padding.tcl) to a new cell put beside it, and the placement check stopped (DPL-0011)
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+  if {$master eq "sky130_fd_sc_hd__conb_1"} continue
+  set keep 0
+  foreach pattern $sequential {
+    if {[string match $pattern $master]} { set keep 1 }
+  }
+  if {!$keep && [[$inst getMaster] getType] eq "CORE" && ![eco_is_clock $inst] && [eco_near $boxes $bin $inst]} {
+    dict set wanted $name [$inst getLocation]
+    lappend neighbours $name
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+puts "eco: [llength $neighbours] neighbouring cells free for legalization"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -250,8 +308,17 @@ foreach name [dict keys $wanted] {
     puts [format "eco: %s moved %.1f um by legalization" $name $distance]
   }
 }
-puts [format "eco: %d changed cells, %d moved over 20 um by legalization, worst %.1f um" \
-  [dict size $wanted] $far $worst]
+set shifted 0
+set shift_worst 0.0
+foreach name $neighbours {
+  lassign [dict get $wanted $name] x y
+  lassign [[$block findInst $name] getLocation] x_placed y_placed
+  set distance [expr {(abs($x_placed - $x) + abs($y_placed - $y)) / double($micron)}]
+  if {$distance > 0} { incr shifted }
+  set shift_worst [expr {max($shift_worst, $distance)}]
+}
+puts [format "eco: %d changed cells, %d moved over 20 um by legalization, worst %.1f um; %d of %d neighbours shifted, worst %.1f um" \
+  [expr {[dict size $wanted] - [llength $neighbours]}] $far $worst $shifted [llength $neighbours] $shift_worst]
 
 # Count the changed cells
 set added 0

@@ -102,7 +102,8 @@ $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.key FORCE
 		--files $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco_check.tcl \
 		$(FLOW_ROOT)/flow/pixel_trim.tcl /opt/signoff/sdc.tcl \
 		$(FLOW_ROOT)/flow/net_names.tcl $(FLOW_ROOT)/flow/routing_layers.tcl \
-		$(FLOW_ROOT)/flow/global_route.tcl $(FLOW_ROOT)/flow/padding.tcl
+		$(FLOW_ROOT)/flow/global_route.tcl $(FLOW_ROOT)/flow/padding.tcl \
+		--text "ECO_ROUNDS=3"
 
 $(FLOW_KEYS)/finish.key: $(FLOW_KEYS)/eco.key FORCE
 	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/eco.key --files $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/net_names.tcl \
@@ -144,17 +145,23 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_g
 	$(ORFS) clean_finish
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# Timing ECO on the routed database (flow/eco.tcl) in two rounds: the second repairs on the
-# extraction of the first round's own routes. Each round writes its database only when it ends well.
+# Timing ECO on the routed database (flow/eco.tcl) in three rounds: each later round repairs on
+# the extraction of the round before it, whose own routes that round could only estimate. In run
+# route-6a the second round's routes left 12 slew and 2 capacitance misses at ss on one net; a
+# round with nothing to repair copies its input. Each round writes its database only when it
+# ends well. The stage's key names the count of rounds, which only this recipe holds.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key | $(FLOW_RESULTS)/5_3_fillcell.odb
-	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb ECO_STEM=5_4_eco \
 		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@test -f $(FLOW_RESULTS)/5_4_eco.odb || { echo "flow: the ECO stage's first round wrote no 5_4_eco.odb"; exit 1; }
-	ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_route.odb ECO_STEM=5_5_eco \
+	ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_5_eco.odb ECO_STEM=5_5_eco \
 		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: the ECO stage's second round wrote no 5_route.odb"; exit 1; }
+	@test -f $(FLOW_RESULTS)/5_5_eco.odb || { echo "flow: the ECO stage's second round wrote no 5_5_eco.odb"; exit 1; }
+	ECO_INPUT=5_5_eco.odb ECO_OUTPUT=5_route.odb ECO_STEM=5_6_eco \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
+	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: the ECO stage's third round wrote no 5_route.odb"; exit 1; }
 	@# A copied database keeps its source's date; date it now so that make sees the stage done
 	touch $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc

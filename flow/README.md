@@ -141,7 +141,7 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 
 `flow/global_route.tcl` sets the layer adjustments (0.35, 0.25, 0.1 and 0.1 on met1 to met4) just before global routing, where the placer can't read them. `flow/post_global_route.tcl` repairs antennas with a 30% ratio margin and writes the guides again. Global routing must end without overflow, or the flow stops there; repair at global route runs with the flow's incremental routes, and antenna repair takes up to five rounds. Detailed routing runs to the router's own end, with up to three more antenna rounds. Every design-rule repair runs with 20% slew and capacitance margins (`SLEW_MARGIN`, `CAP_MARGIN`). Metal fill follows the platform's density rules. The platform's KLayout technology file maps no fill layer, so the finish streams with a copy (`scripts/gds_fill_layers.py`) that puts met1 to met5 fill on datatype 28 of the kit's layers, and `scripts/gds_fill_check.py` compares every fill rectangle of the DEF with the GDS.
 
-`flow/eco.tcl` is the timing ECO stage between detailed routing and the finish. It extracts the routed database at each corner with the kit's calibre rules in an openroad session of its own (`flow/eco_extract.tcl`), because OpenRCX rewrites the wires of the database it has loaded and the router then reads merged turns as slanted wires (DRT-1010, `tests/cases/eco_drt`). The ECO session reads the SPEF and reports setup, hold, slew and capacitance. It buffers each SRAM input that still breaks an antenna rule at the pin, then repairs slew, capacitance, setup and hold with the sequential cells barred from resizing, legalizes with every unchanged cell locked, unroutes the nets of every added, moved or resized cell and the nets with a pin across a router tile edge (DRT-1231), routes them again globally and in detail, repairs antennas for up to three rounds, places the fillers again, extracts once more and reports the result from a fresh session (`flow/eco_check.tcl`). `ECO_REPAIR=0` turns the repair off, and the stage then copies its input to its output. The stage runs in two rounds (`flow/flow.mk`): `5_3_fillcell.odb` to `5_4_eco.odb`, then `5_4_eco.odb` to `5_route.odb` (`ECO_INPUT`, `ECO_OUTPUT`, `ECO_STEM`). A round repairs on the parasitics from before its own routes, and in run route-3 the one round's slew repair resized a cell whose net it then routed again with a detour (0.042 to 0.133 pF), so that a path that had met setup failed by 0.939 ns; the second round repairs on the extraction of the first round's routes. Once its incremental global route has started, each round estimates every net from its placement and reads the SPEF again, so that the nets it creates or changes have an estimate (without one the repair timed them with wire load models, EST-0027); estimated before that start, as in run route-3, the repair stopped on EST-0104 or GRT-0703 in two other sessions (trial eco-4, run route-3b). Before its repair, each round also sets the delay ahead of the pixel branch on the extracted timing (`flow/pixel_trim.tcl`, `ECO_PIXEL_TRIM=0` turns it off): the branch is delayed from placement estimates after the tree, and extraction moves the tree's mean and the branch apart (route-3b: the mean 0.66 ns above its estimate, the pixel output registers 0.37 ns). The round adds or removes `clkbuf_16` stages ahead of the branch root so that the least of three margins is largest: the early and the late side of the 0.5 ns window around the pclk mean, and the pixel outputs' setup slack; a change that gains less than a fifth of a stage is not made. Once the round has read its parasitics again and inserted its SRAM antenna buffers, the same file gives each scan chain end on pclk that lies more than 0.45 ns before the mean a `clkbuf_1` on its clock pin, makes each tree leaf whose clock pins see more than 0.20 ns at ss a size-16 cell, and gives the branch's last stage the buffer with the largest least margin (run route-5, runs/route-5.rst); the round then estimates and reads the SPEF again before its repair. Buffers go in before any swap, and the parasitics are read again after the swaps, because `insert_buffer` and `repair_design` after a `replace_cell` stopped on EST-0104 in run route-6a (runs/route-6.rst). The trim finds the branch's registers by their database names (`98c4343`); before that it matched only registers without brackets in their names, and in route-6a it left the pixel output registers 0.677 ns before the mean.
+`flow/eco.tcl` is the timing ECO stage between detailed routing and the finish. It extracts the routed database at each corner with the kit's calibre rules in an openroad session of its own (`flow/eco_extract.tcl`), because OpenRCX rewrites the wires of the database it has loaded and the router then reads merged turns as slanted wires (DRT-1010, `tests/cases/eco_drt`). The ECO session reads the SPEF and reports setup, hold, slew and capacitance. It buffers each SRAM input that still breaks an antenna rule at the pin, then repairs slew, capacitance, setup and hold with the sequential cells barred from resizing, legalizes with every unchanged cell locked except the combinational cells within 15 um across and three rows of a changed one (`ECO_FREE_X`, `ECO_FREE_ROWS`; with every neighbour locked, an upsized cell at the u_zone address corner moved 37.6 um in run route-6a's first round and 134 um in trial eco-5, and its rerouted nets failed setup), unroutes the nets of every added, moved or resized cell and the nets with a pin across a router tile edge (DRT-1231), routes them again globally and in detail, repairs antennas for up to three rounds, places the fillers again, extracts once more and reports the result from a fresh session (`flow/eco_check.tcl`). `ECO_REPAIR=0` turns the repair off, and the stage then copies its input to its output. The stage runs in three rounds (`flow/flow.mk`): `5_3_fillcell.odb` to `5_4_eco.odb`, `5_4_eco.odb` to `5_5_eco.odb`, then `5_5_eco.odb` to `5_route.odb` (`ECO_INPUT`, `ECO_OUTPUT`, `ECO_STEM`; logs `5_4_eco`, `5_5_eco`, `5_6_eco`). A round repairs on the parasitics from before its own routes, and in run route-3 the one round's slew repair resized a cell whose net it then routed again with a detour (0.042 to 0.133 pF), so that a path that had met setup failed by 0.939 ns; each later round repairs on the extraction of the routes of the round before it (route-6a's second round left 12 slew and 2 capacitance misses at ss on one net that it had routed again, hence the third). Once its incremental global route has started, each round estimates every net from its placement and reads the SPEF again, so that the nets it creates or changes have an estimate (without one the repair timed them with wire load models, EST-0027); estimated before that start, as in run route-3, the repair stopped on EST-0104 or GRT-0703 in two other sessions (trial eco-4, run route-3b). Before its repair, each round also sets the delay ahead of the pixel branch on the extracted timing (`flow/pixel_trim.tcl`, `ECO_PIXEL_TRIM=0` turns it off): the branch is delayed from placement estimates after the tree, and extraction moves the tree's mean and the branch apart (route-3b: the mean 0.66 ns above its estimate, the pixel output registers 0.37 ns). The round adds or removes `clkbuf_16` stages ahead of the branch root so that the least of three margins is largest: the early and the late side of the 0.5 ns window around the pclk mean, and the pixel outputs' setup slack; a change that gains less than a fifth of a stage is not made. Once the round has read its parasitics again and inserted its SRAM antenna buffers, the same file gives each scan chain end on pclk that lies more than 0.45 ns before the mean a `clkbuf_1` on its clock pin, makes each tree leaf whose clock pins see more than 0.20 ns at ss a size-16 cell, and gives the branch's last stage the buffer with the largest least margin (run route-5, runs/route-5.rst); the round then estimates and reads the SPEF again before its repair. Buffers go in before any swap, and the parasitics are read again after the swaps, because `insert_buffer` and `repair_design` after a `replace_cell` stopped on EST-0104 in run route-6a (runs/route-6.rst). The trim finds the branch's registers by their database names (`98c4343`); before that it matched only registers without brackets in their names, and in route-6a it left the pixel output registers 0.677 ns before the mean.
 
 The first repair on route-1 left setup at ss at -8.97 ns. Two causes were found in the repaired database. Setup repair had upsized registers, so their reset nets of 30 pins over 1.2 mm were routed again with detours (one from 0.69 to 1.17 pF, with 4.5 ns to a single pin). A clkbuf_1 that repair put on a long read-data wire drove 0.71 pF after routing (8.4 ns). The stage now bars the sequential cells from resizing. The second cause remains: repair sizes a new net by wire load, not by its route, and legalization can move a new buffer far from where repair put it (on route-2 a clkbuf_1 went 109 um to the edge of an SRAM and then drove 750 um of wire at 2.8 ns of slew). The stage lists every changed cell that legalization moved over 20 um.
 
