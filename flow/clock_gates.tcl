@@ -76,6 +76,57 @@ foreach gate [$block getInsts] {
   }
   incr split
 }
+puts "clock_gates: $split gates split into $added more copies of at most $gate_group_size registers within $gate_group_span um each"
+
+# A buffer below each gate whose registers' load is heavy
+# sdlclkp_4 is the strongest gate cell. On route-6a's final layout at tt, gates of 8 registers
+# whose groups spanned 124 to 144 um (width plus height) carried 28 to 41 fF of wire, 46 to
+# 60 fF in all, and gave 151 to 186 ps at the registers' clock pins against 150 ps. Smaller
+# groups cost a tree sink and an enable branch per copy: gates of 6 overflowed global routing
+# (run route-7), a 100 um bound raised the pclk mean 0.17 ns (trial gs100, runs/cts-4.rst).
+# A clkbuf_8 at the group's centre drives such a group instead, and the gate drives the buffer
+# alone. The load is estimated as 2.3 fF per register and PCLK_GATE_WIRE_FF fF of wire per um of
+# span; groups over PCLK_GATE_LOAD_FF get the buffer (0: none).
+set gate_load_limit [expr {[info exists ::env(PCLK_GATE_LOAD_FF)] ? $::env(PCLK_GATE_LOAD_FF) : 40}]
+set gate_wire_ff [expr {[info exists ::env(PCLK_GATE_WIRE_FF)] ? $::env(PCLK_GATE_WIRE_FF) : 0.28}]
+set drive_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+if {$gate_load_limit > 0} {
+  foreach gate [$block getInsts] {
+    if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$gated_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend sinks $iterm
+      lassign [clock_groups::centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $sinks] < 2} continue
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set load [expr {2.3 * [llength $sinks] + $gate_wire_ff * $span}]
+    if {$load <= $gate_load_limit} continue
+    set name [$gate getName]
+    set drive [odb::dbInst_create $block $drive_master "${name}_drive"]
+    set net [odb::dbNet_create $block "[$gated_net getName]_drive"]
+    $net setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$drive findITerm A] connect $gated_net
+    [$drive findITerm X] connect $net
+    $drive setLocation {*}[group_centre [lmap iterm $sinks { $iterm getInst }]]
+    $drive setPlacementStatus PLACED
+    incr buffered
+  }
+}
 global_connect
 detailed_placement
-puts "clock_gates: $split gates split into $added more copies of at most $gate_group_size registers within $gate_group_span um each"
+puts "clock_gates: $buffered gates drive their registers through a clkbuf_8 (estimated load over $gate_load_limit fF)"

@@ -240,6 +240,12 @@ leaf remained among them. Two more trials on route-6a's placement, with
      - 2.755
      - -0.572
      - 0 / 175, 0.222
+   * - gs100
+     - ``f4168fa`` with ``PCLK_GATE_SPAN=100`` (gates of 8)
+     - 947
+     - 2.934
+     - -0.577
+     - 0 / 468, 0.227
 
 ``3a5ca90`` made gates of at most 6 the default. Run route-7 (``make
 signoff SIGNOFF_FLAGS=--record NUM_CORES=7`` at ``3a5ca90``, empty build
@@ -248,6 +254,53 @@ overflow (met3 13, met4 10, met2 1; wire 4.66 m), where route-6a with gates
 of 8 had none; the 157 more gate copies were not reasoned out against the
 channels before the run. The next commit puts the default back to 8;
 ``PCLK_GATE_GROUP=6`` stays a setting to try with room made for it.
+
+Trial gs100 (``scripts/cts_trial.tcl`` on route-6a's placement, 2 threads)
+bounds only the gates' groups to 100 um and keeps the leaves at 150 um. The
+probe on route-6a's final layout and tt extraction had put the slow gates'
+wires at 28 to 41 fF for groups of 124 to 144 um in width plus height
+(``u_regs.g_row_coef[17]``: 31 x 109 um, 41.0 fF of wire, 59.6 fF in all,
+186 ps at ``GCLK`` from 90 ps at ``CLK``), so a 100 um bound was expected to
+hold the wire near 28 fF. It gave 208 more gate copies than g8 (more than
+g6), raised the pclk mean 0.17 ns, as the gated registers sit one cell
+below the tree, and left more pins over 0.20 ns at ss than g6. It was not
+taken into a routed run: it costs more cells and wire than g6, which
+already overflowed.
+
+Trial gb40 (same placement and script) keeps gates of 8 within 150 um and
+gives each gate whose registers' estimated load exceeds 40 fF (2.3 fF per
+register and 0.28 fF of wire per um of span, from the probe's figures
+above) a ``clkbuf_8`` at its registers' centre, which then drives them; the
+gate drives the buffer alone. It adds no tree sink and no enable branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Settings
+     - Gate copies, buffers
+     - pclk mean at ss (ns)
+     - Pixel output registers before the mean (ns)
+     - Clock pins over 0.25 / over 0.20 ns at ss, worst (ns)
+   * - g8
+     - ``98c4343``
+     - 739, 0
+     - 2.761
+     - 0.362 to 0.491
+     - 16 / 1,216, 0.261
+   * - gb40
+     - ``PCLK_GATE_LOAD_FF=40``
+     - 739, 244
+     - 2.799
+     - 0.400 to 0.529
+     - 0 / 72, 0.210
+
+The buffered registers sit one cell lower, so the mean rose 0.038 ns; the
+ECO stage's trim sets the pixel branch against the extracted mean. gb40's
+setting is the default from the commit that records it, and run route-9
+judges it routed. (In gb40's log the buffered registers are counted as
+free, as the trial script then looked for a gate only on the register's
+own clock net; the script now looks through the buffer.)
 
 Weaknesses
 ----------

@@ -54,9 +54,17 @@ set gated {}
 set free {}
 dict for {pin corners} $latencies {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  # A gate's registers hang on it or on the clkbuf_8 below it (clock_gates.tcl)
   set behind_gate 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} { set behind_gate 1 }
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match *_drive [$driver getName]] && [set input [$driver findITerm A]] ne "NULL"} {
+      foreach above [[$input getNet] getITerms] {
+        if {[$above isOutputSignal]} { set driver [$above getInst] }
+      }
+    }
+    if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} { set behind_gate 1 }
   }
   if {$behind_gate} { lappend gated [dict get $corners slow] } else { lappend free [dict get $corners slow] }
 }
