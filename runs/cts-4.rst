@@ -294,11 +294,20 @@ gate drives the buffer alone. It adds no tree sink and no enable branch:
      - 2.799
      - 0.400 to 0.529
      - 0 / 72, 0.210
+   * - gb34
+     - ``PCLK_GATE_LOAD_FF=34``
+     - 739, 457
+     - 2.834
+     - 0.435 to 0.564
+     - 0 / 0, 0.193
 
-The buffered registers sit one cell lower, so the mean rose 0.038 ns; the
+gb40's 72 pins over 0.20 ns all hang on gates (rerun gb40b with the
+script's count by driver cell, same figures). The buffered registers sit one cell lower, so the mean rose 0.038 ns; the
 ECO stage's trim sets the pixel branch against the extracted mean. gb40's
 setting is the default from the commit that records it, and run route-9
-judges it routed. (In gb40's log the buffered registers are counted as
+judges it routed. gb34 clears every pin of the estimate, for twice the
+buffers and 0.073 ns of mean; it is the next setting if route-9 leaves
+clock pins over 150 ps at tt. (In gb40's log the buffered registers are counted as
 free, as the trial script then looked for a gate only on the register's
 own clock net; the script now looks through the buffer.)
 

@@ -194,9 +194,45 @@ pixel outputs keep setup. The first round's repair of the ``u_zone``
 address path is the other open cause: in both runs its legalization moved
 the changed cells of that path far (37.6 um in route-6a, up to 134 um
 here), their nets were routed again long, and the second round's repair,
-on estimates for its own routes, did not bring the path back. Bounding how
-far legalization may move a changed cell, or taking a change back when it
-moves too far, is the next change to the ECO stage; it has not been made.
+on estimates for its own routes, did not bring the path back. Trial eco-6
+below frees the changed cells' neighbours for legalization instead.
+
+Trial eco-6: legalization with the changed cells' neighbours free
+------------------------------------------------------------------
+
+The two ECO rounds of ``559b686`` (legalization frees the combinational
+cells within 15 um across and three rows of each changed cell; registers,
+clock gates and clock cells stay locked) on a fresh copy of route-6a's
+``5_3_fillcell.odb``, run as for eco-5 (8 threads, from 02:17). ECO-stage
+figures only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Legalization
+     - After the round (ss)
+   * - 1
+     - 145 changed cells, 2,489 neighbours free, 94 of them shifted (worst
+       30.4 um); ``_082815_`` no longer moves; 17 changed cells over 20 um,
+       all repair buffers placed over SRAMs (worst 134 um)
+     - setup +0.033 ns, TNS 0 (eco-5: -6.582 ns); hold +0.577 / +0.074 ns
+       at ss / ff; 33 slew and 6 capacitance misses
+   * - 2
+     - 15 changed cells, 417 neighbours free, 4 shifted (worst 2.7 um)
+     - setup +0.037 ns, TNS 0 (eco-5: -0.766 ns); hold +0.577 / +0.078 ns;
+       13 slew and 2 capacitance misses
+
+The trim kept the branch (round 2: mean 2.892 ns, branch 2.435 to
+2.917 ns, pixel output setup +0.033 ns). A probe of round 2's database and
+SPEF at ss (the flow's Liberty and SDC) names the misses: 12 slew misses on
+nets into and out of ``u_accum.zone_address_q[8]``, whose Q net round 2 had
+routed again (0.493 pF against 0.365), one net at 1.52 ns, and
+``u_zone.u_macro/dout1[0]`` at 51 fF against 27.6 fF, the detoured net of
+route-6a: its extracted wire was already 48.2 fF on the routed database
+before the first round (47.8 fF after the second), so detailed routing made
+it, and no round's repair mended this SRAM output. Each round repairs on parasitics from
+before its own routes, so the flow now runs a third round (``559b686``).
 
 Weaknesses
 ----------

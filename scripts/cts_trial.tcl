@@ -96,13 +96,19 @@ if {$path ne ""} { puts [format "cts_trial: pixel output setup at ss %.3f ns" [g
 set worst_slew 0.0
 set slow_pins 0
 set slower_pins 0
+set slow_drivers [dict create]
 dict for {pin corners} $latencies {
   set slew [get_property $pin slew_max]
   if {$slew > $worst_slew} { set worst_slew $slew }
   if {$slew > 0.25} { incr slow_pins }
-  if {$slew > 0.20} { incr slower_pins }
+  if {$slew > 0.20} {
+    incr slower_pins
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    dict incr slow_drivers [get_property [get_cells -of_objects $driver] ref_name]
+  }
 }
 puts [format "cts_trial: clock-pin slew at ss worst %.3f ns, %d pins over 0.25 ns, %d over 0.20 ns" $worst_slew $slow_pins $slower_pins]
+dict for {cell count} $slow_drivers { puts "cts_trial: pins over 0.20 ns behind $cell: $count" }
 
 # REPORT=1: the clock path to the latest sink, stage by stage
 if {[info exists ::env(REPORT)] && $::env(REPORT) eq "1"} {
