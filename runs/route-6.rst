@@ -231,7 +231,14 @@ routed again (0.493 pF against 0.365), one net at 1.52 ns, and
 ``u_zone.u_macro/dout1[0]`` at 51 fF against 27.6 fF, the detoured net of
 route-6a: its extracted wire was already 48.2 fF on the routed database
 before the first round (47.8 fF after the second), so detailed routing made
-it, and no round's repair mended this SRAM output. Each round repairs on parasitics from
+it, and no round's repair mended this SRAM output. Its route is 235 um for
+a load 13 um from the pin: up on met4 to the halo, 115 um west on met3,
+and back on met3. The pin (x 403.97 um, north edge) lies under a VSS met4
+stripe (x 402.85 to 404.45 um) that starts 8 um above it. A probe that
+destroyed the net's wire on eco-6's result and routed it again (incremental
+global route, then detailed route, 2 threads) gave the same shape, 234 um,
+so the cause lies in the space around the pin and not in the order of
+routing; which shapes block the short way has not been read. Each round repairs on parasitics from
 before its own routes, so the flow now runs a third round (``559b686``).
 
 Weaknesses
