@@ -116,6 +116,13 @@ set block [ord::get_db_block]
 proc eco_state {inst} {
   return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
+proc eco_is_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
 proc eco_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -187,6 +194,69 @@ foreach name $antenna_pins {
 }
 puts "eco: $count antenna buffers inserted"
 
+# Nets over a slew or capacitance limit on the extracted parasitics, each with its driving
+# instance ("" for a port), from the timer's report of violators
+proc eco_violating_nets {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set found [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line match inst_name term_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: pin $inst_name/$term_name of the timer's report not found" }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    dict set found $net $driver
+  }
+  return $found
+}
+
+# Buffer the nets over a limit whose driver cannot be made stronger
+# A register (kept at its size, above) or an SRAM output drives such a net; a buf_8 beside the
+# driver takes its loads. In run route-8 a register drove an SRAM data pin at 1.509 ns at ss
+# against 1.5 ns through all three rounds. Buffers go in here, before any swap.
+set count 0
+if {$repair} {
+  foreach {net driver} [eco_violating_nets $block] {
+    if {$driver eq "" || [$net getSigType] eq "CLOCK"} continue
+    set master [$driver getMaster]
+    if {![$master isBlock] && ![regexp {^sky130_fd_sc_hd__(s?df|s?edf)} [$master getName]]} continue
+    set output ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    set box [$output getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $micron}]
+    if {[$master isBlock]} {
+      # Beside the macro's edge nearest the pin, as for the antenna buffers
+      set macro [$driver getBBox]
+      set edges [list [expr {$x * $micron - [$macro xMin]}] [expr {[$macro xMax] - $x * $micron}] \
+                      [expr {$y * $micron - [$macro yMin]}] [expr {[$macro yMax] - $y * $micron}]]
+      switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+        0 { set x [expr {double([$macro xMin]) / $micron - 8}] }
+        1 { set x [expr {double([$macro xMax]) / $micron + 8}] }
+        2 { set y [expr {double([$macro yMin]) / $micron - 8}] }
+        3 { set y [expr {double([$macro yMax]) / $micron + 8}] }
+      }
+    }
+    set net_name [$net getName]
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
+    if {$loads eq {}} continue
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net_name -load_pins $loads \
+      -location [list $x $y] -buffer_name eco_drive_$count -net_name eco_drive_net_$count
+    puts "eco: eco_drive_$count takes the loads of $net_name from [$driver getName] ([$master getName])"
+    incr count
+  }
+}
+puts "eco: $count buffers inserted for registers and macros over a slew or capacitance limit"
+
 # Scan chain ends, clock leaves and the pixel branch's last stage (pixel_trim.tcl). Every buffer
 # goes in before the resizer's first swap: in run route-6a's first round the antenna buffers
 # above came after the trim's swaps, and insert_buffer stopped on EST-0104 (inconsistent
@@ -199,6 +269,48 @@ if {$pixel_trim} {
   pixel_trim::delay_chain_ends $block
   pixel_trim::leaf_slew $block
   pixel_trim::tune $block
+}
+
+# Drive up the nets that the extraction finds over a slew or capacitance limit
+# repair_design times the nets it would buffer by the layer fit's estimate, which read a long net
+# lower than its extraction: in run route-8 a buf_6 drove 0.442 pF over 1.3 mm, 1.706 ns at its
+# loads at ss against 1.5 ns, and each of the three rounds found the net and left it. Here the
+# driver of each pin over its limit on the extracted parasitics becomes the strongest cell of
+# its kind; registers, clock cells, macros and ports are left to the repair. Swaps only, after
+# the trim's buffers and before the repair (see above on EST-0104).
+proc eco_drive_up {block} {
+  set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
+  set swapped 0
+  set left {}
+  foreach {net driver} [eco_violating_nets $block] {
+    if {$driver eq ""} { lappend left "[$net getName] (driven by a port)"; continue }
+    set name [$driver getName]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_([0-9]+)$} $master match kind size]
+        || [regexp {^(s?df|s?edf|dl|s?dlclkp|clk|conb|diode)} $kind] || [eco_is_clock $driver]
+        || [string first "\[" $name] >= 0} {
+      lappend left "$name ($master)"
+      continue
+    }
+    set best ""
+    foreach candidate {16 12 8 6 4 3 2} {
+      if {$candidate <= $size} break
+      set cell sky130_fd_sc_hd__${kind}_$candidate
+      if {[[ord::get_db] findMaster $cell] eq "NULL"} continue
+      set barred 0
+      foreach pattern $dont_use { if {[string match $pattern $cell]} { set barred 1 } }
+      if {!$barred} { set best $cell; break }
+    }
+    if {$best eq ""} { lappend left "$name ($master, the strongest)"; continue }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
+    puts "eco: $name $master to $best for [$net getName]"
+    incr swapped
+  }
+  puts "eco: $swapped drivers made stronger for slew or capacitance; left to the repair: [join $left {, }]"
+  return $swapped
+}
+set driven_up [eco_drive_up $block]
+if {$pixel_trim || $driven_up > 0} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef($corner)
@@ -228,13 +340,6 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name] || [dict get $before $name] ne [eco_state $inst]} {
     dict set wanted $name [$inst getLocation]
   }
-}
-proc eco_is_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
-  }
-  return 0
 }
 set free_x [expr {[env_var_exists_and_non_empty ECO_FREE_X] ? $::env(ECO_FREE_X) : 15.0}]
 set free_rows [expr {[env_var_exists_and_non_empty ECO_FREE_ROWS] ? $::env(ECO_FREE_ROWS) : 3}]
@@ -448,9 +553,30 @@ for {set round 1} {$round <= 3 && [repair_antennas -allow_congestion]} {incr rou
 check_antennas -report_file $::env(REPORTS_DIR)/${eco_stem}_antennas.log
 
 # Check the route
-set stream [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
+# A net unrouted for DRT-1231 in the last antenna round can be a reset net of a thousand pins,
+# and its route can end with violations: run route-9's first round ended with 135 shorts and 23
+# other violations after such a reroute. The signal nets that the report names are then unrouted
+# and routed again, up to twice, before the stage gives up.
+proc eco_violations {drc_report} {
+  set stream [open $drc_report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] { lappend nets $name }
+  return [list [regexp -all -line {^\s*violation type:} $text] [lsort -unique $nets]]
+}
+lassign [eco_violations $drc_report] violations violating_nets
+for {set retry 1} {$retry <= 2 && $violations > 0} {incr retry} {
+  set unrouted 0
+  foreach name $violating_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { incr unrouted [eco_unroute $net] }
+  }
+  puts "eco: $violations routing violations; $unrouted of their nets unrouted, routing again ($retry of 2)"
+  if {$unrouted == 0} break
+  eco_detailed_route $block $route_args
+  lassign [eco_violations $drc_report] violations violating_nets
+}
 puts "eco: $violations routing violations"
 if {$violations > 0} { error "eco: the route has $violations violations, see $drc_report" }
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
