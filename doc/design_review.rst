@@ -232,7 +232,10 @@ the views; the covering column gives what the runs measured.
        pixel output meets setup at ss (+0.255 ns), but the ECO stage's trim,
        which then matched only registers without brackets in their names,
        left the output registers 0.677 ns before the mean (runs/route-6.rst;
-       fixed in ``98c4343``, not yet through sign-off).
+       fixed in ``98c4343``). On route-8, with that fix, port skew passes at
+       every corner (0.480 ns at ss), every pixel output meets setup
+       (+0.044 ns at ss), and the own check's 2 ns insertion (2.633 ns
+       derated) and 0.3 ns window stay pending (runs/route-8.rst).
    * - F-7
      - Medium
      - The prose put addr0 on the west edge and addr1 on the east edge, but

@@ -373,3 +373,25 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - not run
      - 0.452
      - cts-4
+   * - eco-6
+     - ECO stage of ``559b686`` (two rounds) on a copy of route-6a's routed database
+     - ECO stage, two rounds
+     - not counted
+     - +0.037 after the rounds (ECO stage's report, ss)
+     - 0
+     - +0.577 ss, +0.078 ff
+     - not run
+     - 0 (router)
+     - 0.452
+     - route-6
+   * - route-8
+     - ``f4168fa``, ECO stage on at ``559b686`` (three rounds), empty build folder
+     - sign-off
+     - 65,346 at synthesis
+     - +0.044 (sign-off, pixel output; registers +0.295)
+     - 0
+     - +0.030 (shift outputs, ff); func +0.083 ff
+     - 0
+     - 0
+     - 0.452
+     - route-8

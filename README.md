@@ -13,7 +13,7 @@ built with OpenROAD-flow-scripts.
 
 ![Routed layout](runs/comp_engine_routed.png)
 
-The picture shows the routed layout of run route-6a (runs/route-6.rst; met1
+The picture shows the routed layout of run route-8 (runs/route-8.rst; met1
 blue, met2 red, met3 green, met4 orange, met5 straps violet; the SRAMs' own
 met2 shows red inside them), drawn from its GDS by
 `scripts/routed_picture.py`: the nine SRAMs in two columns against a 40 um
@@ -23,54 +23,55 @@ edges.
 
 ## Status
 
-The block is **not signed off**. The figures below come from run route-6a
-(record runs/route-6.rst), unless a row names another run: synthesis to
-detailed route at commit `6281013` (`make signoff SIGNOFF_FLAGS=--record`
-with an empty build folder, 7 threads), then the ECO stage, finish, views,
-sign-off and own checks again at commit `eed3b57` in the same folder
-(14 threads; the earlier stages' keys were unchanged), after two ECO
-rounds had stopped on EST-0104 at `6281013` and `e29a0dc`. Release 1.0
-(runs/release-1.0.rst, commit `3950406`) is still the last release.
+The block is **not signed off**. The figures below come from run route-8
+(record runs/route-8.rst), unless a row names another run: `make signoff
+SIGNOFF_FLAGS=--record` with an empty build folder and 7 threads, started
+at commit `f4168fa` and, once its detailed route was done, started again in
+the same folder at `559b686`, which changes only the ECO stage; so
+synthesis to detailed route ran at `f4168fa` (the same layout as route-6a)
+and the ECO stage, finish, views, sign-off and own checks at `559b686`.
+Release 1.0 (runs/release-1.0.rst, commit `3950406`) is still the last
+release.
 
-Route-6a ends in **SIGNOFF FAIL**: 25 checks pass, the lock check among
-them. Open, each in `signoff/pending` with its figure and cause: slack (func
-setup at ss -0.117 ns on one internal endpoint; output hold in shift mode at
-ff -0.037 ns on 11 pixel outputs), clocks (port skew 0.677 ns at ss;
-clock-pin slew at tt), electrical (12 slew and 2 capacitance misses at ss,
-all but one on one net) and the die-area goal. Failed: `rebuilt`, because
-`views/` held route-5's models (the commit that records route-6a puts its
-views in `views/`).
+Route-8 ends in **SIGNOFF FAIL**: 25 checks pass, the lock check among
+them, and every setup, hold, recovery and removal item of both modes at
+ss, tt and ff passes (worst setup +0.044 ns on a pixel output, worst hold
++0.030 ns). Open, each in `signoff/pending` with its figure and cause:
+clocks (clock-pin slew at tt 189.9 ps on 384 pins against 150 ps; port
+skew now passes), electrical (9 slew misses at ss on three nets, and
+`u_zone.u_macro/dout1[0]` over its capacitance limit at every corner) and
+the die-area goal. Failed: `slack`, only because its pending row had
+nothing left to cover (the commit that records route-8 removes it), and
+`rebuilt`, because `views/` held route-6a's models (that commit puts
+route-8's in `views/`).
 
 The RTL is frozen at `0aae9ef`. The floorplan stays at 28.2% utilization:
 three floorplan topologies at or near the specification's 45% outline
 overflowed in global routing (runs grt-1 to grt-3, grt-5 and grt-6), so
 utilization and the die-area goal are pending.
 
-Against route-5, route-6a bounds every clock group in extent (tree leaves,
-split clock gates and pixel branch leaves within 150 um, runs/cts-4.rst),
-hangs the pixel input registers one repeater below the branch root and the
-output registers on it, and has the flow repair SRAM address and mask pins
-to 1.0 ns. Every pixel output now meets setup at ss (+0.255 ns against
--0.186 ns), no SRAM address pin breaks its slew limit (18 in route-5), and
-the worst clock-pin slew at tt halved (186 ps against 374 ps), though on
-more pins (352 against 307). The port skew and the shift-mode output hold
-misses come from the ECO stage's pixel trim, which matched only the branch
-registers without brackets in their names and so left the output registers
-0.677 ns before the pclk mean; `98c4343` fixes the match (see below).
+Against route-6a, route-8 has the pixel trim read the whole pixel branch
+(`98c4343`), so the output registers sit 0.480 ns before the pclk mean at
+ss (0.677 ns in route-6a) and the shift-mode output hold at ff is met
+(+0.030 ns; -0.037 ns); and its ECO stage frees the combinational cells
+beside each changed cell for legalization and runs three rounds
+(`559b686`), so its first round ends at +0.018 ns where route-6a's ended
+at -4.691 ns on the same routed database.
 
 comp_engine is one flat level, so flat timing across a hierarchy does not
 apply: every sign-off timing run already sees the whole layout.
 
 | Closed | Open |
 | --- | --- |
-| Specification, interface, review tables, test plan; RTL frozen at `0aae9ef` | Func setup at ss: -0.117 ns on `u_zone.addr1_q[8]`, a path whose net the ECO stage's first round routed again at 0.293 pF |
-| RTL, reference model, testbench (7 runs), coverage and mutants in CI; gatesim on both netlists; aging read-modify-write 5 cycles | pclk port skew at ss 0.677 ns against 0.5 ns, and output hold in shift mode at ff -0.037 ns on 11 pixel outputs: the pixel trim's name match, fixed in `98c4343`, not yet through sign-off |
-| Pixel output setup at ss (+0.255 ns); setup at tt and ff; func hold at ss, tt and ff (+0.127 ns worst) | 12 slew and 2 capacitance misses at ss (one net, and `u_zone.u_macro/dout1[0]` at 51.6 fF against 27.56 fF), 3 and 2 at tt, 1 at ff |
-| No SRAM address or mask pin over its slew limit, with the flow's 1.0 ns limit on them | Clock-pin slew at tt 186 ps on 352 pins against 150 ps |
-| Routing: no overflow, no router violation, no antenna net; drc and lvs pass, with the fill in the GDS | Utilization 28.2% against 45%, die area 4.92 mm2 against 3.76 mm2 |
-| Equivalence, RTL match, crossings, structure, IR drop 0.24%, power 137.9 mW | Layer RC fit 38.8% against 95% |
-| Stage margins: setup improves 0.154 ns from global route to extraction, within 0.3 ns | Own check clock tree: the specification's 2 ns insertion (2.424 ns) and 0.3 ns window (the output registers 0.49 to 0.63 ns before the mean) |
-| Hand-off views (`make views`), rebuilt from route-6a and committed; integrator's guide; own checks scan shift (8 chains), reset simulation and stage margins pass | The bench takes 42 to 49 s against its 40 s aim |
+| Specification, interface, review tables, test plan; RTL frozen at `0aae9ef` | Clock-pin slew at tt 189.9 ps on 384 pins against 150 ps, all behind split clock gates |
+| RTL, reference model, testbench (7 runs), coverage and mutants in CI; gatesim on both netlists; aging read-modify-write 5 cycles | 9 slew misses at ss on three long nets; `u_zone.u_macro/dout1[0]` at 51.3 fF against 27.56 fF at ss (49.7 tt, 44.2 ff), a route detoured by detailed routing |
+| Setup, hold, recovery and removal in func and shift mode at ss, tt and ff (worst setup +0.044 ns, worst hold +0.030 ns) | Utilization 28.2% against 45%, die area 4.92 mm2 against 3.76 mm2 |
+| Port skew at every corner (pclk 0.480 ns at ss against 0.5 ns) | Layer RC fit 38.8% against 95% |
+| No SRAM address or mask pin over its slew limit, with the flow's 1.0 ns limit on them | Own check clock tree: the specification's 2 ns insertion (2.633 ns derated) and 0.3 ns window (55 output registers up to 0.430 ns before the mean at ss) |
+| Routing: no overflow, no router violation, no antenna net; drc and lvs pass, with the fill in the GDS | The bench takes 42 to 49 s against its 40 s aim |
+| Equivalence, RTL match, crossings, structure, IR drop 0.24%, power 137.9 mW | |
+| Stage margins: setup improves 0.154 ns from global route to extraction, within 0.3 ns | |
+| Hand-off views (`make views`), rebuilt from route-8 and committed; integrator's guide; own checks scan shift (8 chains), reset simulation and stage margins pass | |
 | Both surviving mutants proved unable to change a port under the assumptions that doc/testplan.rst states (SBY with z3; `make proofs`, in CI) | |
 
 ### Release 1.0
@@ -92,52 +93,46 @@ contains:
 It ended SIGNOFF OPEN with 25 checks passing (setup -0.123 ns on four
 clock-gate enables and -0.431 ns on two pixel outputs, port skew 3.31 ns,
 68 slew and 7 capacitance misses, 2 antenna nets). The views under `views/`
-are route-6a's since the commit that records that run.
+are route-8's since the commit that records that run.
 
-### Since route-6a
+### Since route-8
 
-`98c4343` has the pixel trim find the branch's registers by their database
-names. Trial eco-5 (runs/route-6.rst) reran the ECO stage's two rounds of
-that commit on a copy of route-6a's routed database: the trim then read the
-whole branch and kept the pixel output registers 0.457 ns before the pclk
-mean (0.677 ns in route-6a's sign-off) with the outputs' setup at +0.04 ns,
-but the first round's repair of the `u_zone` address path again moved its
-cells far and left that path -0.766 ns after the second round (ECO stage's
-figures; no sign-off ran on it).
-Every clock pin of route-6a over 150 ps at tt hangs on a clock gate of 8
-registers; gates of 6 took the pins over 0.20 ns at ss by estimate from
-1,216 to 175 (runs/cts-4.rst, trials g8 and g6), but run route-7 with them
-(`3a5ca90`) stopped in global routing with 24 overflow, and the default is
-8 again. The head's flow differs from route-6a's in the ECO stage's trim
-only, and has not run through sign-off.
+The head's flow differs from route-8's in two places, neither yet through
+sign-off. `826e442` gives each clock gate whose registers' estimated load
+exceeds 40 fF a `clkbuf_8` that drives them (trial gb40 in runs/cts-4.rst:
+clock pins over 0.20 ns at ss by estimate from 1,216 to 72, pclk mean
++0.038 ns). `effbd9a` has each ECO round, before its repair, make the
+drivers of nets over a slew or capacitance limit on the extracted
+parasitics stronger, or buffer them where the driver is a register or an
+SRAM, and unroute and route again the nets of any routing violation left
+at the end of a round.
 
 Weaknesses found and not fixed:
 
-- An ECO round repairs on the parasitics from before its own routes, and
-  its legalization can move a resized cell far: in route-6a one moved
-  37.6 um, its net was routed again at 0.293 pF, and the second round left
-  that path 0.117 ns short and its net over the capacitance limit.
+- An ECO round repairs on the parasitics from before its own routes; the
+  third round is there for what the second round's routes leave.
 - The pixel branch trim moves the branch in whole `clkbuf_16` stages of
   about 0.2 ns and tunes only the last stage's buffer.
 - The flow's own tree does not balance free against gated registers (0.33
   ns apart in trial t1 of runs/cts-4.rst), and the bounded groups raised the
-  pclk mean by about 0.13 ns; the ECO stage upsizes tree leaves but no
-  clock gate or SRAM clock cell for clock-pin slew, and the drivers of the
-  352 slow clock pins of route-6a have not been read.
-- `u_zone.u_macro/dout1[0]` carries 51.6 fF against the macro's 27.56 fF
-  in route-6a; the placement check holds dout loads by estimate only.
-- Route-6a's ECO stage ran three times in its folder (two stops on
-  EST-0104), and its sign-off is from the third, at `eed3b57`.
+  pclk mean by about 0.13 ns; with the mean at 2.8 ns, the own check's 2 ns
+  insertion and 0.3 ns window cannot both hold.
+- `u_zone.u_macro/dout1[0]`: routed again alone, its net took the same
+  234 um detour (probe in runs/route-6.rst); which shapes block the short
+  way has not been read.
+- Route-8's make was started twice in its folder; its record is the second
+  start.
 
 Runs recorded and set aside: margins-1 and eco-2 (from the release's
 databases; runs/margins-1.rst, runs/eco-2.rst), eco-3 (runs/eco-3.rst),
 route-3b (runs/cts-2.rst), eco-4 (runs/eco-4.rst), cts-3 and cts-4 (clock
 tree trials, runs/cts-3.rst, runs/cts-4.rst), route-4 (runs/route-4.rst),
-route-5 (runs/route-5.rst) and route-6b (stopped, runs/route-6.rst).
+route-5 (runs/route-5.rst), route-6a and route-6b (runs/route-6.rst, with
+trials eco-5 and eco-6) and route-7 (stopped, runs/cts-4.rst).
 
 ## Targets and results
 
-Figures come from run route-6a (commits `6281013` and `eed3b57`) unless the row names another run;
+Figures come from run route-8 (commits `f4168fa` and `559b686`) unless the row names another run;
 `runs/index.rst` lists each run with its commit.
 
 | Target | Specification | Result | Source |
@@ -147,20 +142,20 @@ Figures come from run route-6a (commits `6281013` and `eed3b57`) unless the row 
 | Aging read to write-back | at most 5 pclk cycles | 5 | `bench_aging_rmw_cycles` |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | mutants, doc/testplan.rst |
-| Cells | about 37,000 planned, 74,000 ceiling | 65,346 at synthesis; 62,169 in route-3's layout without buffers and ties; cell area 0.582 mm2 in route-6a's layout | size, runs/signoff.csv |
+| Cells | about 37,000 planned, 74,000 ceiling | 65,346 at synthesis; 62,169 in route-3's layout without buffers and ties; cell area 0.582 mm2 in route-8's layout | size, runs/signoff.csv |
 | Starting utilization | 45% | 28.2% at floorplan (pending); the 45% outlines overflow by 73,174 and 71,056 | `scripts/utilization.tcl`; runs grt-5, grt-6 |
 | Outline | about 3:2, long edge west, die at most 3.76 mm2 | core 1,856.56 x 2,600.32 um, die 1,876.8 x 2,622.08 um (1.4:1, 4.92 mm2, pending) | goals |
-| pclk setup at ss, routed and extracted | 13.333 ns, 0.4 ns uncertainty, 5% derate | WNS -0.117 ns on one internal endpoint (pending); the pixel outputs +0.255 ns; met at tt and ff; route-5: -0.186 ns on 3 pixel outputs; route-4 (tree builder's tree): +0.230 ns | slack |
-| Hold at ss, tt and ff | met | func met at every corner (+0.127 ns worst); shift mode -0.037 ns at ff on 11 pixel outputs (pending; route-5 met them, route-4 -1.541 ns) | slack |
-| Port registers against the mean arrival | within 300 ps (sign-off: 500 ps with macros) | 0.677 ns at ss (pending; within the limit at tt and ff; route-5 met it at every corner); the pixel output registers 0.49 to 0.63 ns before the mean of 2.803 ns at ss (own check, pending against 0.3 ns) | clocks, own check `scripts/clock_tree.tcl` |
-| Insertion delay to pixel output registers | under 2 ns at ss | 2.424 ns derated (pending; route-5: 2.650 ns) | own check `scripts/clock_tree.tcl` |
+| pclk setup at ss, routed and extracted | 13.333 ns, 0.4 ns uncertainty, 5% derate | met: +0.295 ns on registers, +0.044 ns on the pixel outputs; met at tt and ff; route-6a: -0.117 ns on one internal endpoint | slack |
+| Hold at ss, tt and ff | met | met in both modes at every corner: func +0.581 / +0.144 / +0.083 ns, shift-mode outputs +0.435 / +0.126 / +0.030 ns at ss / tt / ff (route-6a: -0.037 ns at ff) | slack |
+| Port registers against the mean arrival | within 300 ps (sign-off: 500 ps with macros) | sign-off: 0.480 / 0.323 / 0.244 ns at ss / tt / ff, met; own check: 55 pixel output registers 0.295 to 0.430 ns before the mean of 2.802 ns at ss (pending against 0.3 ns) | clocks, own check `scripts/clock_tree.tcl` |
+| Insertion delay to pixel output registers | under 2 ns at ss | 2.633 ns derated (pending; route-6a: 2.424 ns, with the registers outside sign-off's window) | own check `scripts/clock_tree.tcl` |
 | Global route overflow | none | 0 | flow log |
-| Antenna | none | 0 nets (route-4, route-5 and route-6a) | antenna |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks (port skew, slew at tt), electrical and the die-area goal open, in signoff/pending; `rebuilt` failed on route-5's committed views (replaced since) | route-6a |
+| Antenna | none | 0 nets (route-4 to route-8) | antenna |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks (slew at tt), electrical and the die-area goal open, in signoff/pending; `slack` failed on its pending row, which nothing fell under (removed since), and `rebuilt` on route-6a's committed views (replaced since) | route-8 |
 | Static IR drop | within 3% per rail | 0.24% (4.33 mV), estimate on the SRAMs' Liberty power; power 137.9 mW | ir, power |
 | Layer RC fit | within 10% on 95% of nets over 100 um | 38.8% of 6,326 nets (pending) | own check `scripts/rc_fit.tcl` |
-| Setup shift from global route to extraction | within 0.3 ns | 0.154 ns (+0.186 ns at global route, +0.033 ns extracted) with the stage margins applied | own check `scripts/stage_margins.tcl` |
-| Bench time | 40 s | 48 s in route-3, 49 s in the release run, 42 s in CI (not read from route-6a) | bench |
+| Setup shift from global route to extraction | within 0.3 ns | 0.154 ns (+0.187 ns at global route, +0.033 ns extracted) with the stage margins applied | own check `scripts/stage_margins.tcl` |
+| Bench time | 40 s | 48 s in route-3, 49 s in the release run, 42 s in CI (not read from route-8) | bench |
 
 ## Tools
 
