@@ -108,10 +108,54 @@ Reading
   (25 slew violations in round 3) and inserted one buffer. The nets are
   long and ``repair_design`` times the nets it would change with the
   layer fit's estimate. ``effbd9a`` makes the drivers stronger, or buffers
-  register and SRAM outputs, on the extracted parasitics before the repair
-  (trial eco-7).
+  register and SRAM outputs, on the extracted parasitics before the repair:
+  one such round on route-8's result (trial eco-7 below) left 3 slew
+  misses at exactly the limit and no capacitance miss.
 - Clock-pin slew at tt is the same structure as route-6a's: ``826e442``
   puts a ``clkbuf_8`` below each heavily loaded gate (run route-9).
+
+Trial eco-7: drivers made stronger on the extracted parasitics
+----------------------------------------------------------------
+
+One ECO round of the stage as committed in ``effbd9a`` (before the retry
+of a route with violations was added to that commit), run by its command
+(the ORFS ``run`` target with ``flow/eco.tcl``, 4 threads, from 05:01) on
+a copy of route-8's ``5_route.odb`` and its parasitics; ECO-stage figures
+only, no finish or sign-off.
+
+Before the repair the round buffered two nets whose drivers cannot be
+resized: ``u_zone.rdata_q[26]`` (a register) into ``u_band_hi`` ``din0[1]``,
+and ``u_zone.u_macro/dout1[0]`` with a ``buf_8`` 8 um beyond the macro's
+north edge; and it made ``place6660`` (``buf_6``, net6659) and
+``place8300`` (``buf_2``, net8299) ``buf_16``. The round then added 13 cells
+and resized 3 in all; 17 of 262 freed neighbours shifted (worst 20.2 um);
+the route ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Before (route-8's result)
+     - After the round
+   * - Setup at ss
+     - +0.044 ns
+     - +0.039 ns
+   * - Hold at ss / ff
+     - +0.581 / +0.083 ns
+     - +0.582 / +0.079 ns
+   * - Slew / capacitance misses at ss
+     - 9 / 1 (``dout1[0]`` 51 fF)
+     - 3 / 0
+
+A probe of the result (its database and SPEF at ss, the flow's Liberty and
+SDC) puts the three slew misses at 1.500 ns against 1.5 ns (``_103562_/A``,
+``_103696_/A``, ``place6849/A``), slack -0.000 ns. With the SRAM pin's own
+net now the few microns to the buffer, ``dout1[0]`` is within its limit.
+A first start of the trial was stopped after its buffer step had passed
+over both drivers, since it asked whether the driver had a clock pin
+rather than whether the net was a clock net (fixed before ``effbd9a``); a
+run of the round without the buffer step was stopped unfinished to free
+its cores. Neither gave figures.
 
 Weaknesses
 ----------
