@@ -221,8 +221,15 @@ proc eco_violating_nets {block} {
 # A register (kept at its size, above) or an SRAM output drives such a net; a buf_8 beside the
 # driver takes its loads. In run route-8 a register drove an SRAM data pin at 1.509 ns at ss
 # against 1.5 ns through all three rounds. Buffers go in here, before any swap.
+# Only in a round that starts with few misses: on route-8's routed database, with 392 slew and 26
+# capacitance misses, the step took 35 drivers in the first round and the round ended at -0.685 ns
+# with 75 slew misses (trial eco-8a), where the repair alone had ended at +0.018 ns with 35; on
+# route-8's result, with 9 and 1, one round ended with 3 and 0 (trial eco-7).
+set drive_limit [expr {[env_var_exists_and_non_empty ECO_DRIVE_MISSES] ? $::env(ECO_DRIVE_MISSES) : 30}]
+set drive [expr {$repair && $misses <= $drive_limit}]
+puts "eco: $misses slew and capacitance misses, [expr {$drive ? {} : {over }}]$drive_limit: driver step [expr {$drive ? {on} : {off}}]"
 set count 0
-if {$repair} {
+if {$drive} {
   foreach {net driver} [eco_violating_nets $block] {
     if {$driver eq "" || [$net getSigType] eq "CLOCK"} continue
     set master [$driver getMaster]
@@ -309,7 +316,7 @@ proc eco_drive_up {block} {
   puts "eco: $swapped drivers made stronger for slew or capacitance; left to the repair: [join $left {, }]"
   return $swapped
 }
-set driven_up [eco_drive_up $block]
+set driven_up [expr {$drive ? [eco_drive_up $block] : 0}]
 if {$pixel_trim || $driven_up > 0} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {

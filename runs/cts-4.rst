@@ -307,7 +307,14 @@ ECO stage's trim sets the pixel branch against the extracted mean. gb40's
 setting is the default from the commit that records it, and run route-9
 judges it routed. gb34 clears every pin of the estimate, for twice the
 buffers and 0.073 ns of mean; it is the next setting if route-9 leaves
-clock pins over 150 ps at tt. (In gb40's log the buffered registers are counted as
+clock pins over 150 ps at tt.
+
+Run route-9 (runs/route-9.rst) routed gb40's tree with no overflow and took
+the clock pins over 0.20 ns at ss on the extracted routed database from
+route-8's 2,268 (worst 0.320 ns) to 664 (worst 0.241 ns), but its ECO stage
+stopped twice on DRT-1231; the setting is off by default again
+(``PCLK_GATE_LOAD_FF=40`` turns it on) until the ECO stage routes that
+layout. (In gb40's log the buffered registers are counted as
 free, as the trial script then looked for a gate only on the register's
 own clock net; the script now looks through the buffer.)
 

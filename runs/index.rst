@@ -395,3 +395,36 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - 0
      - 0.452
      - route-8
+   * - route-9
+     - ``826e442`` (a ``clkbuf_8`` below heavily loaded clock gates), empty build folder; ECO stage again at ``effbd9a``
+     - stopped in the ECO stage (DRT-1231, then 158 and 220 routing violations)
+     - 65,346 at synthesis
+     - +0.010 routed, before the ECO stage (ECO stage's report)
+     - 0
+     - +0.537 ss, +0.101 ff (routed)
+     - 0
+     - 0 (detailed route)
+     - 0.452
+     - route-9
+   * - eco-8a
+     - ECO stage of ``effbd9a`` on a copy of route-8's routed database
+     - ECO stage, first round (stopped after it)
+     - not counted
+     - -0.685 after the round (ECO stage's report, ss)
+     - -6.837
+     - +0.255 ss, +0.005 ff
+     - not run
+     - 0 (router)
+     - 0.452
+     - route-8
+   * - eco-8b
+     - ECO stage of ``effbd9a`` without freed neighbours on a copy of route-9's routed database
+     - ECO stage, second round met DRT-1231
+     - not counted
+     - +0.026 after the first round (ECO stage's report, ss)
+     - 0
+     - +0.540 ss, +0.093 ff
+     - not run
+     - 0 after the first round (router)
+     - 0.452
+     - route-9

@@ -157,6 +157,24 @@ rather than whether the net was a clock net (fixed before ``effbd9a``); a
 run of the round without the buffer step was stopped unfinished to free
 its cores. Neither gave figures.
 
+Trial eco-8a: the step from the first round on
+-----------------------------------------------
+
+The ECO stage of ``effbd9a`` from route-8's routed database (a copy of its
+``5_3_fillcell.odb``, 7 threads, from 06:04), stopped after its first
+round. With 392 slew and 26 capacitance misses on its input, the step
+buffered 8 nets and made 27 drivers the strongest of their kind (``buf_1``
+to ``buf_16`` among them); 146 cells changed and 130 of 2,649 freed
+neighbours shifted. The round ended at -0.685 ns setup at ss (TNS
+-6.837 ns), hold +0.255 / +0.005 ns at ss / ff and 75 slew and 4
+capacitance misses, where route-8's own first round, without the step,
+ended at +0.018 ns with 35 and 4. The head therefore runs the step only in
+a round that starts with at most 30 misses (``ECO_DRIVE_MISSES``), which
+on route-8 would be its third round only (35 misses after the first round,
+9 after the second; one such round is trial eco-7). Trial eco-8c runs the head's
+three rounds from route-8's routed database; at the commit that records
+eco-8a it had not ended.
+
 Weaknesses
 ----------
 

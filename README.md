@@ -97,15 +97,25 @@ are route-8's since the commit that records that run.
 
 ### Since route-8
 
-The head's flow differs from route-8's in two places, neither yet through
-sign-off. `826e442` gives each clock gate whose registers' estimated load
-exceeds 40 fF a `clkbuf_8` that drives them (trial gb40 in runs/cts-4.rst:
-clock pins over 0.20 ns at ss by estimate from 1,216 to 72, pclk mean
-+0.038 ns). `effbd9a` has each ECO round, before its repair, make the
-drivers of nets over a slew or capacitance limit on the extracted
-parasitics stronger, or buffer them where the driver is a register or an
-SRAM, and unroute and route again the nets of any routing violation left
-at the end of a round.
+The head's flow differs from route-8's in the ECO stage only; it has not
+run through sign-off. `effbd9a` and the commit after it have each ECO round
+that starts with at most 30 slew and capacitance misses make the drivers of
+the nets over a limit on the extracted parasitics stronger, or buffer them
+where a register or an SRAM drives them, before its repair; one such round
+on route-8's result took its 9 slew and 1 capacitance misses to 3 (at
+exactly 1.500 ns) and 0, `u_zone.u_macro/dout1[0]` included (trial eco-7,
+runs/route-8.rst). In a first round with 418 misses the step made things
+worse (trial eco-8a: -0.685 ns), hence the bound. A round whose route ends
+with violations unroutes their nets and routes again, up to twice.
+
+Run route-9 (runs/route-9.rst) put a `clkbuf_8` below each clock gate
+with a heavy load (`826e442`, trial gb40 in runs/cts-4.rst): on its routed
+and extracted database the clock pins over 0.20 ns at ss fell from
+route-8's 2,268 to 664 (worst 0.320 to 0.241 ns), but its ECO stage
+stopped twice after DRT-1231 at one register's reset pin, and trial eco-8b
+met it there without freed neighbours as well. The buffers are therefore
+off by default again (`PCLK_GATE_LOAD_FF=40` turns them on), and the head
+rebuilds route-8's layout.
 
 Weaknesses found and not fixed:
 
@@ -122,13 +132,19 @@ Weaknesses found and not fixed:
   way has not been read.
 - Route-8's make was started twice in its folder; its record is the second
   start.
+- Route-9's layout stops the ECO stage's router on a pin without an access
+  point (`u_fetch.tile_en_q[3]/RESET_B`), and unrouting and routing the
+  nets again did not clear the violations that followed; the cause has not
+  been read.
 
 Runs recorded and set aside: margins-1 and eco-2 (from the release's
 databases; runs/margins-1.rst, runs/eco-2.rst), eco-3 (runs/eco-3.rst),
 route-3b (runs/cts-2.rst), eco-4 (runs/eco-4.rst), cts-3 and cts-4 (clock
 tree trials, runs/cts-3.rst, runs/cts-4.rst), route-4 (runs/route-4.rst),
 route-5 (runs/route-5.rst), route-6a and route-6b (runs/route-6.rst, with
-trials eco-5 and eco-6) and route-7 (stopped, runs/cts-4.rst).
+trials eco-5 and eco-6), route-7 (stopped, runs/cts-4.rst), trials eco-7
+and eco-8a (runs/route-8.rst), and route-9 and trial eco-8b (stopped,
+runs/route-9.rst).
 
 ## Targets and results
 

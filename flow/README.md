@@ -133,7 +133,7 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 
 `flow/cts.tcl` runs before the tree builder. It splits every clock gate with more than 16 registers into copies of `sdlclkp_4` that share its enable and test enable, one for each placed group of 16 registers (`flow/clock_gates.tcl`), and takes the SRAM clock pins off pclk. The tree builder uses `clkbuf_8` and `clkbuf_16` with clusters of 20 registers within 60 um (`flow/cts.mk`).
 
-`PCLK_TREE=own`, the default, builds the pclk tree without the tree builder (`flow/pclk_tree.tcl`, from `flow/post_cts.tcl`): leaf `clkinv_8` cells of at most 16 sinks within 150 um in width plus height (`PCLK_LEAF_SPAN`), levels of `clkinv_16` with at most eight loads each, a `clkinv_16` of its own beside its driver for every branch from the second level up, and a `clkinv_16` root at the centre, or none when the pin buffer can drive the top repeaters, so that every sink sees an even number of inversions; groups are made by splitting along the longer side. Clock gates then drive at most 8 registers within 150 um (`PCLK_GATE_GROUP`, `PCLK_GATE_SPAN`) each without a subtree, each at the centre of its own registers (`flow/clock_groups.tcl` makes the groups of all three); a gate whose registers' estimated load (2.3 fF per register and 0.28 fF of wire per um of span) exceeds 40 fF drives them through a `clkbuf_8` at their centre (`PCLK_GATE_LOAD_FF`, `PCLK_GATE_WIRE_FF`; `sdlclkp_4` is the strongest gate cell, and route-6a's gates of 8 over 124 to 144 um gave up to 186 ps at tt; trial gb40 in runs/cts-4.rst), the tree builder builds ring_clk only and without its clock-net repair, an SRAM clock pin beside a leaf inverter gets a `clkinv_8`, and the pixel branch aims at the tree's mean up to 2.7 ns, with the input registers' leaves one `clkbuf_16` below its root and the output registers' leaves on the root, so that the outputs sit on the early side of sign-off's window (runs/cts-4.rst). At ss and before repair it takes the pclk mean on route-3b's placement from 3.37 ns (the tree without repeaters, runs/cts-2.rst) to 2.53 ns (runs/cts-3.rst). `PCLK_TREE=builder` gives the tree builder's tree of runs route-1 to route-3.
+`PCLK_TREE=own`, the default, builds the pclk tree without the tree builder (`flow/pclk_tree.tcl`, from `flow/post_cts.tcl`): leaf `clkinv_8` cells of at most 16 sinks within 150 um in width plus height (`PCLK_LEAF_SPAN`), levels of `clkinv_16` with at most eight loads each, a `clkinv_16` of its own beside its driver for every branch from the second level up, and a `clkinv_16` root at the centre, or none when the pin buffer can drive the top repeaters, so that every sink sees an even number of inversions; groups are made by splitting along the longer side. Clock gates then drive at most 8 registers within 150 um (`PCLK_GATE_GROUP`, `PCLK_GATE_SPAN`) each without a subtree, each at the centre of its own registers (`flow/clock_groups.tcl` makes the groups of all three); with `PCLK_GATE_LOAD_FF` set (off by default), a gate whose registers' estimated load (2.3 fF per register and `PCLK_GATE_WIRE_FF`, 0.28 fF, of wire per um of span) exceeds it drives them through a `clkbuf_8` at their centre (`sdlclkp_4` is the strongest gate cell, and route-6a's gates of 8 over 124 to 144 um gave up to 186 ps at tt; trial gb40 in runs/cts-4.rst; run route-9 with 40 stopped in the ECO stage, runs/route-9.rst), the tree builder builds ring_clk only and without its clock-net repair, an SRAM clock pin beside a leaf inverter gets a `clkinv_8`, and the pixel branch aims at the tree's mean up to 2.7 ns, with the input registers' leaves one `clkbuf_16` below its root and the output registers' leaves on the root, so that the outputs sit on the early side of sign-off's window (runs/cts-4.rst). At ss and before repair it takes the pclk mean on route-3b's placement from 3.37 ns (the tree without repeaters, runs/cts-2.rst) to 2.53 ns (runs/cts-3.rst). `PCLK_TREE=builder` gives the tree builder's tree of runs route-1 to route-3.
 
 `flow/post_cts.tcl` then puts a `clkbuf_16` just inside each clock pin (`flow/clock_pins.tcl`), drives each SRAM clock pin from its own `clkbuf_8` fed beside the nearest leaf buffer (`flow/sram_clock.tcl`), moves the pixel port registers onto a branch of their own from the pin buffer (`flow/pixel_clock.tcl`: a `clkbuf_16` among them and a `clkbuf_8` for each group of 16 free registers or a copy of the clock gate for each group of 8), repairs the clock nets again, reads the SDC again with `::clock_tree_built` set, delays the pixel branch toward the tree's mean arrival but no later than 1.9 ns at ss with the tree builder's tree and 2.7 ns with the flow's own, and repairs design rules, setup and hold. The pixel budgets count from the pclk pin, so the insertion delay to the output registers comes out of the output budget. `SKIP_CTS_REPAIR_TIMING=1` keeps the stock repair from running before the constraints are read against the tree. `scripts/clock_tree.tcl` measures each tree at one corner per session.
 
@@ -141,7 +141,7 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 
 `flow/global_route.tcl` sets the layer adjustments (0.35, 0.25, 0.1 and 0.1 on met1 to met4) just before global routing, where the placer can't read them. `flow/post_global_route.tcl` repairs antennas with a 30% ratio margin and writes the guides again. Global routing must end without overflow, or the flow stops there; repair at global route runs with the flow's incremental routes, and antenna repair takes up to five rounds. Detailed routing runs to the router's own end, with up to three more antenna rounds. Every design-rule repair runs with 20% slew and capacitance margins (`SLEW_MARGIN`, `CAP_MARGIN`). Metal fill follows the platform's density rules. The platform's KLayout technology file maps no fill layer, so the finish streams with a copy (`scripts/gds_fill_layers.py`) that puts met1 to met5 fill on datatype 28 of the kit's layers, and `scripts/gds_fill_check.py` compares every fill rectangle of the DEF with the GDS.
 
-`flow/eco.tcl` is the timing ECO stage between detailed routing and the finish. It extracts the routed database at each corner with the kit's calibre rules in an openroad session of its own (`flow/eco_extract.tcl`), because OpenRCX rewrites the wires of the database it has loaded and the router then reads merged turns as slanted wires (DRT-1010, `tests/cases/eco_drt`). The ECO session reads the SPEF and reports setup, hold, slew and capacitance. It buffers each SRAM input that still breaks an antenna rule at the pin, then repairs slew, capacitance, setup and hold with the sequential cells barred from resizing, legalizes with every unchanged cell locked except the combinational cells within 15 um across and three rows of a changed one (`ECO_FREE_X`, `ECO_FREE_ROWS`; with every neighbour locked, an upsized cell at the u_zone address corner moved 37.6 um in run route-6a's first round and 134 um in trial eco-5, and its rerouted nets failed setup), unroutes the nets of every added, moved or resized cell and the nets with a pin across a router tile edge (DRT-1231), routes them again globally and in detail, repairs antennas for up to three rounds, places the fillers again, extracts once more and reports the result from a fresh session (`flow/eco_check.tcl`). `ECO_REPAIR=0` turns the repair off, and the stage then copies its input to its output. The stage runs in three rounds (`flow/flow.mk`): `5_3_fillcell.odb` to `5_4_eco.odb`, `5_4_eco.odb` to `5_5_eco.odb`, then `5_5_eco.odb` to `5_route.odb` (`ECO_INPUT`, `ECO_OUTPUT`, `ECO_STEM`; logs `5_4_eco`, `5_5_eco`, `5_6_eco`). A round repairs on the parasitics from before its own routes, and in run route-3 the one round's slew repair resized a cell whose net it then routed again with a detour (0.042 to 0.133 pF), so that a path that had met setup failed by 0.939 ns; each later round repairs on the extraction of the routes of the round before it (route-6a's second round left 12 slew and 2 capacitance misses at ss on one net that it had routed again, hence the third). Once its incremental global route has started, each round estimates every net from its placement and reads the SPEF again, so that the nets it creates or changes have an estimate (without one the repair timed them with wire load models, EST-0027); estimated before that start, as in run route-3, the repair stopped on EST-0104 or GRT-0703 in two other sessions (trial eco-4, run route-3b). Before its repair, each round also sets the delay ahead of the pixel branch on the extracted timing (`flow/pixel_trim.tcl`, `ECO_PIXEL_TRIM=0` turns it off): the branch is delayed from placement estimates after the tree, and extraction moves the tree's mean and the branch apart (route-3b: the mean 0.66 ns above its estimate, the pixel output registers 0.37 ns). The round adds or removes `clkbuf_16` stages ahead of the branch root so that the least of three margins is largest: the early and the late side of the 0.5 ns window around the pclk mean, and the pixel outputs' setup slack; a change that gains less than a fifth of a stage is not made. Once the round has read its parasitics again and inserted its SRAM antenna buffers, the same file gives each scan chain end on pclk that lies more than 0.45 ns before the mean a `clkbuf_1` on its clock pin, makes each tree leaf whose clock pins see more than 0.20 ns at ss a size-16 cell, and gives the branch's last stage the buffer with the largest least margin (run route-5, runs/route-5.rst); the round then estimates and reads the SPEF again before its repair. Buffers go in before any swap, and the parasitics are read again after the swaps, because `insert_buffer` and `repair_design` after a `replace_cell` stopped on EST-0104 in run route-6a (runs/route-6.rst). The trim finds the branch's registers by their database names (`98c4343`); before that it matched only registers without brackets in their names, and in route-6a it left the pixel output registers 0.677 ns before the mean.
+`flow/eco.tcl` is the timing ECO stage between detailed routing and the finish. It extracts the routed database at each corner with the kit's calibre rules in an openroad session of its own (`flow/eco_extract.tcl`), because OpenRCX rewrites the wires of the database it has loaded and the router then reads merged turns as slanted wires (DRT-1010, `tests/cases/eco_drt`). The ECO session reads the SPEF and reports setup, hold, slew and capacitance. It buffers each SRAM input that still breaks an antenna rule at the pin, then repairs slew, capacitance, setup and hold with the sequential cells barred from resizing, legalizes with every unchanged cell locked except the combinational cells within 15 um across and three rows of a changed one (`ECO_FREE_X`, `ECO_FREE_ROWS`; with every neighbour locked, an upsized cell at the u_zone address corner moved 37.6 um in run route-6a's first round and 134 um in trial eco-5, and its rerouted nets failed setup), unroutes the nets of every added, moved or resized cell and the nets with a pin across a router tile edge (DRT-1231), routes them again globally and in detail, repairs antennas for up to three rounds, places the fillers again, extracts once more and reports the result from a fresh session (`flow/eco_check.tcl`). `ECO_REPAIR=0` turns the repair off, and the stage then copies its input to its output. The stage runs in three rounds (`flow/flow.mk`): `5_3_fillcell.odb` to `5_4_eco.odb`, `5_4_eco.odb` to `5_5_eco.odb`, then `5_5_eco.odb` to `5_route.odb` (`ECO_INPUT`, `ECO_OUTPUT`, `ECO_STEM`; logs `5_4_eco`, `5_5_eco`, `5_6_eco`). A round repairs on the parasitics from before its own routes, and in run route-3 the one round's slew repair resized a cell whose net it then routed again with a detour (0.042 to 0.133 pF), so that a path that had met setup failed by 0.939 ns; each later round repairs on the extraction of the routes of the round before it (route-6a's second round left 12 slew and 2 capacitance misses at ss on one net that it had routed again, hence the third). Once its incremental global route has started, each round estimates every net from its placement and reads the SPEF again, so that the nets it creates or changes have an estimate (without one the repair timed them with wire load models, EST-0027); estimated before that start, as in run route-3, the repair stopped on EST-0104 or GRT-0703 in two other sessions (trial eco-4, run route-3b). Before its repair, each round also sets the delay ahead of the pixel branch on the extracted timing (`flow/pixel_trim.tcl`, `ECO_PIXEL_TRIM=0` turns it off): the branch is delayed from placement estimates after the tree, and extraction moves the tree's mean and the branch apart (route-3b: the mean 0.66 ns above its estimate, the pixel output registers 0.37 ns). The round adds or removes `clkbuf_16` stages ahead of the branch root so that the least of three margins is largest: the early and the late side of the 0.5 ns window around the pclk mean, and the pixel outputs' setup slack; a change that gains less than a fifth of a stage is not made. Once the round has read its parasitics again and inserted its SRAM antenna buffers, the same file gives each scan chain end on pclk that lies more than 0.45 ns before the mean a `clkbuf_1` on its clock pin, makes each tree leaf whose clock pins see more than 0.20 ns at ss a size-16 cell, and gives the branch's last stage the buffer with the largest least margin (run route-5, runs/route-5.rst); the round then estimates and reads the SPEF again before its repair. Buffers go in before any swap, and the parasitics are read again after the swaps, because `insert_buffer` and `repair_design` after a `replace_cell` stopped on EST-0104 in run route-6a (runs/route-6.rst). The trim finds the branch's registers by their database names (`98c4343`); before that it matched only registers without brackets in their names, and in route-6a it left the pixel output registers 0.677 ns before the mean. In a round that starts with at most 30 slew and capacitance misses (`ECO_DRIVE_MISSES`), the round then buffers, beside the driver, each net over a limit on the extracted parasitics that a register or an SRAM drives, and makes every other such driver the strongest cell of its kind, before the repair: `repair_design` times the nets it would change by the layer fit's estimate and left route-8's last 9 slew misses through three rounds (trial eco-7: one such round took 9 and 1 misses to 3 and 0); in a first round with 418 misses the step made the round end at -0.685 ns (trial eco-8a), so it waits for the later rounds. A route that ends a round with violations has the nets that the router's report names unrouted and routed again, up to twice, before the stage stops.
 
 The first repair on route-1 left setup at ss at -8.97 ns. Two causes were found in the repaired database. Setup repair had upsized registers, so their reset nets of 30 pins over 1.2 mm were routed again with detours (one from 0.69 to 1.17 pF, with 4.5 ns to a single pin). A clkbuf_1 that repair put on a long read-data wire drove 0.71 pF after routing (8.4 ns). The stage now bars the sequential cells from resizing. The second cause remains: repair sizes a new net by wire load, not by its route, and legalization can move a new buffer far from where repair put it (on route-2 a clkbuf_1 went 109 um to the edge of an SRAM and then drove 750 um of wire at 2.8 ns of slew). The stage lists every changed cell that legalization moved over 20 um.
 
