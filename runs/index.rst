@@ -419,12 +419,12 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - route-8
    * - eco-8b
      - ECO stage of ``effbd9a`` without freed neighbours on a copy of route-9's routed database
-     - ECO stage, second round met DRT-1231
+     - ECO stage, stopped in the second round (DRT-1231, then 200 routing violations)
      - not counted
      - +0.026 after the first round (ECO stage's report, ss)
      - 0
      - +0.540 ss, +0.093 ff
      - not run
-     - 0 after the first round (router)
+     - 0 after the first round, 200 in the second (router)
      - 0.452
      - route-9

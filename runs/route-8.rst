@@ -182,3 +182,10 @@ Weaknesses
   whose earlier stages' keys were those of the first.
 - The layout before the ECO stage is route-6a's, so this run says nothing
   new about placement, the tree or routing.
+- The ECO trials (eco-5 to eco-8) ran each round by its ORFS command
+  without the project make's ``STAGE_MARGINS=1``, so their estimates used
+  the platform's wire RC rather than the layer fit (``flow/layer_rc.tcl``)
+  that the flow's rounds load. Their figures are therefore close to, not
+  the same as, the flow's: on route-8's routed database the flow's first
+  round changed 135 cells and ended at +0.018 ns, trial eco-8c's first
+  round (the same code for that round) 145 cells and +0.033 ns.

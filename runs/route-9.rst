@@ -78,7 +78,9 @@ Trial eco-8b ran the ECO stage of ``effbd9a`` on a copy of this routed
 database with no neighbours freed (``ECO_FREE_X=0 ECO_FREE_ROWS=0``, 7
 threads, from 06:04): its first round routed with 0 violations and ended
 at +0.026 ns setup, hold +0.540 / +0.093 ns at ss / ff, 23 slew and 2
-capacitance misses; its second round then met ``DRT-1231`` on the same pin. So the
+capacitance misses; its second round then met ``DRT-1231`` on the same pin,
+and after the handler's reroute and two retries its route ended with 200
+violations and the round stopped. So the
 freed neighbours are not the cause alone; the layout is. The flow's
 default goes back to no gate buffers (``PCLK_GATE_LOAD_FF`` unset), which
 rebuilds route-8's layout.

@@ -132,6 +132,9 @@ Weaknesses found and not fixed:
   way has not been read.
 - Route-8's make was started twice in its folder; its record is the second
   start.
+- The ECO trials ran their rounds without the project make's
+  `STAGE_MARGINS=1`, so their estimates used the platform's wire RC, not
+  the layer fit; their figures are near the flow's, not equal to them.
 - Route-9's layout stops the ECO stage's router on a pin without an access
   point (`u_fetch.tile_en_q[3]/RESET_B`), and unrouting and routing the
   nets again did not clear the violations that followed; the cause has not
