@@ -428,3 +428,14 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - 0 after the first round, 200 in the second (router)
      - 0.452
      - route-9
+   * - eco-8c
+     - ECO stage of ``18f847a`` (three rounds) on a copy of route-8's routed database
+     - ECO stage, three rounds
+     - not counted
+     - +0.038 after the rounds (ECO stage's report, ss); 0 slew and 0 capacitance misses
+     - 0
+     - +0.577 ss, +0.078 ff
+     - not run
+     - 0 (router)
+     - 0.452
+     - route-8

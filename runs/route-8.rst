@@ -175,6 +175,40 @@ on route-8 would be its third round only (35 misses after the first round,
 three rounds from route-8's routed database; at the commit that records
 eco-8a it had not ended.
 
+Trial eco-8c: the head's ECO stage from route-8's routed database
+-----------------------------------------------------------------
+
+The three rounds of the head's ``flow/eco.tcl`` (``18f847a``) on a copy of
+route-8's ``5_3_fillcell.odb``, by their ORFS commands, 7 threads, from
+06:43; ECO-stage figures, with the platform's wire RC in the estimates
+(see the weaknesses below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Driver step
+     - After the round (ss)
+   * - 1
+     - off (418 misses on its input)
+     - setup +0.033 ns, hold +0.577 / +0.074 ns at ss / ff; 33 slew and 6
+       capacitance misses; 145 changed cells, 94 of 2,489 neighbours
+       shifted
+   * - 2
+     - off (39 misses)
+     - setup +0.037 ns, hold +0.577 / +0.078 ns; 13 slew and 2
+       capacitance misses
+   * - 3
+     - on (15 misses): buffers below ``u_accum.zone_address_q[8]``,
+       ``u_zone.rdata_q[26]`` and ``u_zone.u_macro/dout1[0]``;
+       ``place6660`` to ``buf_16``
+     - setup +0.038 ns, hold +0.577 / +0.078 ns; 0 slew and 0 capacitance
+       misses; 0 routing violations
+
+The head's stage thus ends route-8's layout with no slew or capacitance
+miss by its own extraction at ss and ff, ``dout1[0]`` included. No finish,
+views or sign-off ran on it, and tt was not checked.
+
 Weaknesses
 ----------
 

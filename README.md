@@ -105,7 +105,10 @@ where a register or an SRAM drives them, before its repair; one such round
 on route-8's result took its 9 slew and 1 capacitance misses to 3 (at
 exactly 1.500 ns) and 0, `u_zone.u_macro/dout1[0]` included (trial eco-7,
 runs/route-8.rst). In a first round with 418 misses the step made things
-worse (trial eco-8a: -0.685 ns), hence the bound. A round whose route ends
+worse (trial eco-8a: -0.685 ns), hence the bound. The head's three
+rounds from route-8's routed database (trial eco-8c) ended at +0.038 ns
+setup and +0.078 ns hold at ff with no slew or capacitance miss at ss or
+ff by the stage's own extraction; no sign-off ran on that result. A round whose route ends
 with violations unroutes their nets and routes again, up to twice.
 
 Run route-9 (runs/route-9.rst) put a `clkbuf_8` below each clock gate
