@@ -119,6 +119,8 @@ set_output_delay {*}$ring_outside -min 0.0 [sdc_ports {scan_out[7]}]
 # Test controls
 set test_controls [sdc_ports {scan_en test_mode}]
 if {$signoff_read} {
+  # Case analysis holds both ports in each sign-off mode, so these delays time nothing: no
+  # sign-off run times a change of scan_en or test_mode (see the integrator's guide, Test mode).
   set_input_delay {*}$pclk_outside -max [expr {0.5 * $pclk_period}] $test_controls
   set_input_delay {*}$pclk_outside -min 0.0 $test_controls
 } else {
@@ -136,7 +138,7 @@ if {!$signoff_read} {
   # scan_en and test_mode change only between test phases but reach flops of both clocks, which
   # the flow times apart. Bound their paths like an asynchronous input instead of pclk to ring_clk.
   set_max_delay 13.333 -ignore_clock_latency -from $test_controls
-  # A static control has no hold check in the flow; shift mode checks it at sign-off
+  # A static control has no hold check in the flow, and sign-off does not time its changes
   set_false_path -hold -from $test_controls
 }
 
@@ -156,9 +158,11 @@ set request_capture [concat [sdc_flop_pins {u_ring.write_q*} D] [sdc_flop_pins {
   [sdc_flop_pins {u_ring.wdata_q*} D]]
 set held_answer [concat [sdc_flop_pins {u_ring.rdata_hold_q*} CLK] [sdc_flop_pins {u_ring.status_hold_q*} CLK]]
 set answer_capture [sdc_flop_pins {u_ring.data_q*} D]
-# The held request is stable for three pclk edges before the synchronized toggle loads it, and
-# the held answer for three ring_clk edges before the response reads it, so one pclk period of
-# data delay without clock latency bounds both.
+# The held request and answer have no reset. The request changes only at a launch and is stable
+# for three pclk edges before its synchronized toggle loads it; the next launch waits for the
+# answer or for the crossing resets. The answer changes only when an access is done and is stable
+# for three ring_clk edges before the response reads it; the next access follows that response or
+# the crossing resets. So one pclk period of data delay without clock latency bounds both.
 set_max_delay 13.333 -ignore_clock_latency -from $held_request -to $request_capture
 set_max_delay 13.333 -ignore_clock_latency -from $held_answer -to $answer_capture
 # Both are loaded only after their toggle has been synchronized, so they have no hold check
@@ -167,8 +171,9 @@ set_false_path -hold -from $held_answer -to $answer_capture
 
 # Asynchronous resets
 set reset_ports [sdc_ports {pix_rst_n ring_rst_n}]
-# pix_rst_n and ring_rst_n are asserted asynchronously and released through the reset
-# synchronizers, so their paths get the same bound as a crossing.
+# pix_rst_n and ring_rst_n reach only the reset synchronizers: ring_rst_n clears the ring ones
+# at once, and every other path enters a synchronizer's first stage. They get the same bound as
+# a crossing.
 set_max_delay 13.333 -ignore_clock_latency -from $reset_ports
 # An asynchronous reset input has no hold check
 set_false_path -hold -from $reset_ports

@@ -403,12 +403,12 @@ without one counts from the clock's edge at its pin. Clocks are propagated.
      - 0 and 50% of the period
      - the mean arrival
    * - ``scan_en``, ``test_mode``
-     - func
-     - ``pclk``
-     - 0 and 6.667
+     - both
+     - none
+     - not timed (see Test mode)
      -
-     - the mean arrival
-   * - every data, scan and test port
+     -
+   * - every data and scan port
      - shift
      - both clocks at 40 ns
      - 0 and 20
@@ -467,9 +467,11 @@ Resets
 
 Each reset is active low, asserted asynchronously at its port and released
 through a two-flop synchronizer in its own domain. Keep both clocks running
-while either reset is low. The resets need no order, because a ring access
-that meets a pixel-domain reset is answered BUSY or FAILED, and the ring side
-launches nothing until the pixel side reports that it is out of reset.
+while either reset is low. The resets need no order, because the ring side
+launches nothing until the pixel side reports that it is out of reset. A ring
+access that a pixel-domain reset interrupts is answered FAILED, and one that a
+ring reset interrupts gets no response, so its write may or may not have taken
+effect.
 
 .. list-table::
    :header-rows: 1
@@ -480,16 +482,26 @@ launches nothing until the pixel side reports that it is out of reset.
    * - ``pix_rst_n``
      - 12 ``pclk`` cycles, with ``ring_clk`` running
      - The pixel pipeline, sequencer, registers, tables, IR model, aging
-       update and the request side of the ring crossing. The aging map, band
-       sums, zone loads and IR gain memories keep their contents.
+       update and both sides of the ring crossing. The aging map, band sums,
+       zone loads and IR gain memories keep their contents.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles, with ``pclk`` running
      - The ring forwarding pipeline, packet state and both sides of the ring
        crossing
 
 The minimum lengths come from the comp_engine interface, section Resets.
+
+Test mode
+---------
+
 With ``test_mode`` high the reset ports drive the flip-flop resets directly,
 without the synchronizers. Hold ``test_mode`` low in functional operation.
+Sign-off holds ``scan_en`` and ``test_mode`` by case analysis (low in func
+mode, high in shift mode), so their transitions are not timed, and the flow
+only bounds their paths to 13.333 ns, which sign-off does not check.
+``scan_en`` must settle at least one tester cycle (40 ns) before each capture
+pulse and stay settled for 40 ns after it, and ``test_mode`` must settle
+40 ns before the first shift or capture and be held through the test.
 
 Scan
 ----

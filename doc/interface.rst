@@ -104,7 +104,8 @@ Pixel interface
 ---------------
 
 Every signal is sampled and launched on the rising edge of ``pclk``. There
-is no backpressure.
+is no backpressure. ``pix_in_sof`` and ``pix_in_eol`` are ignored while
+``pix_in_valid`` is low.
 
 A pair sampled at rising edge ``n`` is driven on the outputs from edge
 ``n + 5`` and sampled by the receiver at edge ``n + 6``, so the latency is six
@@ -137,6 +138,8 @@ line. Pixel ``x`` of a line is column ``2p`` or ``2p + 1`` of pair ``p``.
      - at least 4,096 cycles
    * - Frame period at 60 Hz
      - 1,250,000 cycles, of which 1,036,800 carry pairs
+
+``pix_in_valid`` may be low between the pairs of a line.
 
 Frames, enables and tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,20 +309,34 @@ Status codes
      - No register at this address. Nothing changed.
    * - 8'h06
      - FAILED
-     - A reset of either domain came between the launch and the response
-       edge, even if the answer had arrived. A write may or may not have
-       taken effect.
+     - A pclk reset reached the ring side of the crossing between the launch
+       and the response edge, even if the answer had arrived. A write may or
+       may not have taken effect.
 
 Crossing and resets
 ~~~~~~~~~~~~~~~~~~~
 
-The request and acknowledge toggles, their synchronizers and the held
-request are cleared by either reset, and released in each domain by its own
-synchronizer. The ring side launches only after a flag from the pclk domain
+The request and acknowledge toggles, their synchronizers and the flag that
+marks an access outstanding are cleared by either reset, and released in each
+domain by its own synchronizer. The held request and the held answer have no
+reset, so the request changes only at a launch and the answer only when an
+access is done. The ring side launches only after a flag from the pclk domain
 says that the pclk side is out of reset. So a reset of either side never
-replays an access or invents one, and an access that a reset interrupts is
-reported FAILED. A write that reached the pclk domain before a ring reset
-completes there.
+replays an access or invents one.
+
+A pclk reset reaches the ring side of the crossing at the second rising edge
+of ``ring_clk`` after ``pix_rst_n`` falls, and the rest of the ring domain
+keeps running. An access launched at that edge or earlier reports FAILED if
+its status is filled after that edge. One whose status is filled at that edge
+or earlier reports as usual (OK with its data if it was answered, PENDING if
+not).
+
+A ring reset drops the packets in the ring pipeline, so an access that it
+interrupts gets no response, and the master cannot tell whether its write
+took effect. The pclk side of the crossing enters reset at the second rising
+edge of ``pclk`` after ``ring_rst_n`` falls. A write that it takes at the
+first rising edge of ``pclk`` after the fall, or earlier, completes, and a
+request that it would take later is dropped.
 
 Registers
 ---------
@@ -364,7 +381,9 @@ frame never mixes two curves.
      - ``FRAME_COUNT``
      - RO
      - 0
-     - [15:0] good frames, [31:16] bad frames, each wrapping
+     - [15:0] good frames, [31:16] bad frames, each counted when the frame
+       ends (at its last pair, or at the ``pix_in_sof`` that cuts it short)
+       and wrapping
    * - 16'h0004
      - ``AGING_SCALE``
      - RW, guarded
@@ -428,7 +447,9 @@ Tile row r of the aging map is in macro ``r mod 4`` at word
 clear ``CTRL`` and wait for the next frame-start point, or reset the pclk
 domain, then read the words. Restore it the same way before you set the
 enables. Save ``LFSR`` with the map, because a fixed start value after every
-power-up would repeat the same rounding draws each session.
+power-up would repeat the same rounding draws each session. Read ``LFSR``
+before you reset the pclk domain, because the reset sets it to its reset
+value.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -446,7 +467,7 @@ Requests that meet
    * - A ``STATUS`` clear and a new error in the same cycle
      - The bit is set
    * - A ring access to the aging map against the gain fetch or the aging
-     update
+       update
      - Cannot happen: the access is refused while they may run
    * - A coefficient write against the IR model's read
      - Cannot happen: the write is refused while the model runs
@@ -469,9 +490,11 @@ second rising edge of pclk after ``pix_rst_n`` falls, so the receiver sees
 after ``pix_rst_n`` rises, so the first pair accepted is the one sampled at
 the third edge.
 The ring domain enters reset at once and leaves it at the second rising edge
-of ``ring_clk`` after ``ring_rst_n`` rises. A domain in reset accepts nothing
-at its ports: pairs and ring bytes sampled then are dropped, and
-``pix_out_valid`` and ``ring_out_valid`` are low.
+of ``ring_clk`` after ``ring_rst_n`` rises, so the first byte accepted is the
+one sampled at the third edge. That byte starts a packet, so
+``ring_in_valid`` must not be high at both the second and the third edge. A
+domain in reset accepts nothing at its ports: pairs and ring bytes sampled
+then are dropped, and ``pix_out_valid`` and ``ring_out_valid`` are low.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +506,9 @@ at its ports: pairs and ring bytes sampled then are dropped, and
    * - ``pix_rst_n``
      - 12 pclk cycles, with ``ring_clk`` running
      - Pixel pipeline, sequencer, registers, tables, IR model, aging update,
-       request side of the ring crossing
-     - Aging map, band sums, zone loads and IR gain memories; the ring domain
+       both sides of the ring crossing
+     - Aging map, band sums, zone loads and IR gain memories; the rest of the
+       ring domain
    * - ``ring_rst_n``
      - 4 ring_clk cycles, with ``pclk`` running
      - Ring forwarding pipeline and packet state, both sides of the ring
@@ -493,4 +517,5 @@ at its ports: pairs and ring bytes sampled then are dropped, and
 
 Each minimum covers three periods of the other clock plus two of its own, so
 that the reset reaches the crossing in both domains. In test mode the reset
-ports drive the flip-flop resets directly.
+ports drive the flip-flop resets directly, so the flip-flops clear as soon as
+a reset port falls.

@@ -257,9 +257,10 @@ rows b + 1 and b + 2, so tile row b is free, and its band sums were
 complete 16 lines before. It ends long before band b + 2 rewrites the
 band-sum bank. Band 59 is updated 64 cycles after the end of the frame. An
 update runs when aging accumulation is in effect and the frame has had no
-error up to its start. Every word is written within five cycles of its read.
-Because every read of tile row b in a frame comes before that row's update,
-a frame uses the map exactly as the previous frames left it.
+error up to and including the pair that starts it. Every word is written
+within five cycles of its read. Because every read of tile row b in a frame
+comes before that row's update, a frame uses the map exactly as the previous
+frames left it.
 
 Gain fetch
 ----------
@@ -348,8 +349,8 @@ frame was good and they are in effect. The frame-start point is edge
 ``E + 4,080``. At that edge the enables in ``CTRL`` take effect, a pending
 commit copies the shadow tables into the live tables, the IR buffer select
 flips if the model ran, and the prefetch of line 0 starts. The engine is
-ready from edge ``E + 4,096``. A ``pix_in_sof`` in blanking cancels the
-frame-start point of that blanking.
+ready from edge ``E + 4,096``. A ``pix_in_sof`` sampled before edge
+``E + 4,080`` cancels the frame-start point of that blanking.
 
 Cycle reference
 ~~~~~~~~~~~~~~~
@@ -365,6 +366,8 @@ domain (see Register ring slave).
      - Edge
    * - Frame-start point: enables, commit, buffer flip, IR gains in use
      - ``E + 4,080``
+   * - A ``pix_in_sof`` that cancels the frame-start point
+     - Sampled before ``E + 4,080``
    * - First edge that may sample an on-time ``pix_in_sof``
      - ``E + 4,096``
    * - Coefficient write refused
@@ -457,8 +460,9 @@ that takes it:
        access.
    * - Acknowledge crossing
      - ring_clk
-     - Three synchronizer flops on the acknowledge toggle. The access is
-       answered when the third flop equals the request toggle.
+     - Three synchronizer flops on the acknowledge toggle. An access counts
+       as answered at an edge if the third flop equalled the request toggle
+       before it.
    * - Response
      - ring_clk
      - At the edge that loads byte 3 of the packet into the output register,
@@ -466,8 +470,8 @@ that takes it:
        of an answered access, FAILED if the ring crossing reset was asserted
        at any edge since the launch (even after the answer), and PENDING
        otherwise. The access stops being outstanding at this edge, or, if it
-       went PENDING, when its acknowledge arrives or a crossing reset clears
-       it.
+       went PENDING, at the first edge at which it counts as answered or a
+       crossing reset clears it.
 
 The pclk side sets an alive flag one edge after its crossing reset is
 released, and the ring side synchronizes it through three flops. The request
@@ -475,6 +479,18 @@ synchronizer has one flop more than the reset synchronizer that clears it.
 When ``ring_rst_n`` clears the request toggle, the pclk crossing reset
 therefore clears the synchronizer no later than the cleared toggle could reach
 the change detector, and no access is replayed.
+
+The held request (``req_write_q``, ``req_addr_q``, ``req_wdata_q``) and the
+held answer (``rdata_hold_q``, ``status_hold_q``) have no reset, because the
+other domain may still read them while a reset reaches the crossing. The
+request changes only at a launch and the answer only when an access is done.
+Every other flop of the crossing is cleared by the crossing reset of its
+domain. A ring reset clears the ring domain at once and drops the packet, and
+the pclk crossing reset follows at the second pclk edge, so a write taken at
+the first pclk edge after ``ring_rst_n`` falls, or earlier, completes. A pclk
+reset reaches the ring crossing reset only at the second ``ring_clk`` edge
+after ``pix_rst_n`` falls, because the ring pipeline keeps running and
+samples the crossing flops.
 
 Register file
 -------------
@@ -505,7 +521,7 @@ Resets
      - ``pix_rst_n`` and ``ring_rst_n``
      - At the second pclk edge after either falls
      - At the second pclk edge after both are high
-     - pclk side of the request and acknowledge
+     - pclk side of the crossing but the held answer
    * - ring main
      - ``ring_rst_n``
      - At once
@@ -513,9 +529,10 @@ Resets
      - Ring pipeline and parser
    * - ring crossing
      - ``pix_rst_n`` and ``ring_rst_n``
-     - At once
+     - At once for ``ring_rst_n``, at the second ring_clk edge after
+       ``pix_rst_n`` falls
      - At the second ring_clk edge after both are high
-     - Ring side of the request and acknowledge
+     - Request toggle, outstanding flag, acknowledge and alive synchronizers
 
 The pclk domain is reset synchronously, both ways, because its logic feeds
 the SRAMs. An asynchronous clear close to a clock edge could let a macro

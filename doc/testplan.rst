@@ -262,10 +262,11 @@ Cases named in the runs:
    * - R2-1
      - A reset of either side during a transfer neither replays nor invents
        an access. The sweep places the reset at every cycle from before the
-       launch to after the response. A reset before the launch gives BUSY
-       and no write, one between the launch and the response edge gives
-       FAILED even when the answer has arrived, and one after the response
-       edge leaves the status of the access.
+       launch to after the response. A pclk reset that reaches the ring side
+       before the launch edge gives BUSY and no write, one that reaches it
+       between the launch and the response edge gives FAILED even when the
+       answer has arrived, and one after the response edge leaves the status
+       of the access. A ring reset drops the packet.
    * - R2-2
      - The LFSR is saved and restored with the map. After the restore, the
        LFSR reads the saved value and then steps 102 times for the band that
@@ -287,15 +288,18 @@ Notes
 -----
 
 The IR ladder, the aging curves with slope and the aging update are checked
-against the model only. In the R2-1 sweep the status follows from the time
-of the fall alone, because the ring crossing reset acts at once: BUSY before
-the launch edge, FAILED up to the response edge 14 cycles later, and the
-normal status after it.
+against the model only. In the R2-1 sweep the status follows from the
+second ``ring_clk`` edge after ``pix_rst_n`` falls, at which the ring side of
+the crossing enters reset: BUSY for a launch edge after it, FAILED for a
+response edge after it, and the normal status otherwise.
 
-In test mode the reset ports drive the reset nets directly. The model clears
-the pclk side of the ring crossing as soon as a reset port falls, but clears
-the rest of the pclk domain at the next ``pclk`` edge. A test that pulses
-``pix_rst_n`` in test mode must therefore keep it low across a ``pclk`` edge.
+In test mode the reset ports drive the reset nets directly, so the RTL's
+flip-flops clear as soon as a reset port falls. The model clears the pclk side
+of the ring crossing at once too, but the rest of the pclk domain only at the
+next ``pclk`` edge. The difference cannot show at the ports, because no test
+drives ``pix_rst_n`` low in test mode. The resets run pulses only
+``ring_rst_n`` there, which reaches nothing in the pclk domain but the
+crossing.
 
 Which words of the row under update are written before a ``pix_rst_n``
 depends on the schedule of the update, which the interface leaves free, so

@@ -84,7 +84,7 @@ module comp_engine_model #(
   // The pclk flops clear at the second edge after the port falls, and the first edge out of reset is the
   // third after it rises, so each pclk net is low while either synchronizer stage holds a low.
   // In test mode the reset ports drive the nets directly. The pclk main domain still takes its reset at an
-  // edge, so a pix_rst_n pulse in test mode must span a pclk edge. The crossing is cleared at once.
+  // edge, so a pix_rst_n pulse in test mode must span a pclk edge. The crossing is cleared at once there.
   wire both_resets_n = pix_rst_n & ring_rst_n;
   wire pix_main_n    = test_mode ? pix_rst_n     : &pix_main_sync;
   wire pix_cross_n   = test_mode ? both_resets_n : &pix_cross_sync;
@@ -101,9 +101,11 @@ module comp_engine_model #(
     else             ring_main_sync <= {ring_main_sync[0], 1'b1};
   end
 
-  always @(posedge ring_clk or negedge both_resets_n) begin
-    if (!both_resets_n) ring_cross_sync <= 2'b00;
-    else                ring_cross_sync <= {ring_cross_sync[0], 1'b1};
+  // The ring side of the crossing clears at once on ring_rst_n, and at the second ring_clk edge after
+  // pix_rst_n falls.
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) ring_cross_sync <= 2'b00;
+    else             ring_cross_sync <= {ring_cross_sync[0], pix_rst_n};
   end
 
   // registers and tables

@@ -47,7 +47,6 @@ module ring_slave (
   logic [7:0] response_status;
 
   // ring side of the crossing
-  logic        ring_reset_clock;
   logic        launch_clk;
   logic        req_toggle_q;
   logic        req_write_q;
@@ -149,32 +148,33 @@ module ring_slave (
     end
   end
 
-  // Open the clock gates during their reset. A simulation that starts with the
-  // reset already low sees no falling edge, and the gated flops would keep
-  // their start values without a clock edge to apply the clear.
-  assign ring_reset_clock = ~ring_xrst_n;
+  // Open the pclk clock gates during their reset. A simulation that starts with the reset already
+  // low sees no falling edge, and the gated flops would keep their start values without a clock
+  // edge to apply the clear.
   assign pix_reset_clock = ~pix_xrst_n;
 
-  // hold the request from the pipeline stages
+  // The request toggle is the only request flop that a reset clears.
+  always_ff @(posedge ring_clk or negedge ring_xrst_n) begin
+    if (!ring_xrst_n) begin
+      req_toggle_q <= 1'b0;
+    end else if (launch) begin
+      req_toggle_q <= ~req_toggle_q;
+    end
+  end
+
+  // Hold the request from the pipeline stages. The pclk domain samples these flops at any ring
+  // reset, so they have no reset and change only at a launch.
   clock_gate u_cg_request (
     .clk         (ring_clk),
-    .enable      (launch | ring_reset_clock),
+    .enable      (launch),
     .test_enable (scan_en),
     .gclk        (launch_clk)
   );
 
-  always_ff @(posedge launch_clk or negedge ring_xrst_n) begin
-    if (!ring_xrst_n) begin
-      req_toggle_q <= 1'b0;
-      req_write_q <= 1'b0;
-      req_addr_q <= '0;
-      req_wdata_q <= '0;
-    end else begin
-      req_toggle_q <= ~req_toggle_q;
-      req_write_q <= data_q[7][6];
-      req_addr_q <= {data_q[6], data_q[5]};
-      req_wdata_q <= {data_q[4], data_q[3], data_q[2], data_q[1]};
-    end
+  always_ff @(posedge launch_clk) begin
+    req_write_q <= data_q[7][6];
+    req_addr_q <= {data_q[6], data_q[5]};
+    req_wdata_q <= {data_q[4], data_q[3], data_q[2], data_q[1]};
   end
 
   // An answered access stays outstanding until its response edge, because
@@ -257,24 +257,27 @@ module ring_slave (
   assign acc_addr = addr_q;
   assign acc_wdata = wdata_q;
 
-  // hold the result and flip the acknowledge
+  // flip the acknowledge
+  always_ff @(posedge pclk or negedge pix_xrst_n) begin
+    if (!pix_xrst_n) begin
+      ack_toggle_q <= 1'b0;
+    end else if (acc_done) begin
+      ack_toggle_q <= ~ack_toggle_q;
+    end
+  end
+
+  // Hold the result. The ring domain samples these flops at any pclk reset, so they have no reset
+  // and change only when an access is done.
   clock_gate u_cg_response (
     .clk         (pclk),
-    .enable      (acc_done | pix_reset_clock),
+    .enable      (acc_done),
     .test_enable (scan_en),
     .gclk        (done_clk)
   );
 
-  always_ff @(posedge done_clk or negedge pix_xrst_n) begin
-    if (!pix_xrst_n) begin
-      ack_toggle_q <= 1'b0;
-      rdata_hold_q <= '0;
-      status_hold_q <= '0;
-    end else begin
-      ack_toggle_q <= ~ack_toggle_q;
-      rdata_hold_q <= acc_rdata;
-      status_hold_q <= acc_status;
-    end
+  always_ff @(posedge done_clk) begin
+    rdata_hold_q <= acc_rdata;
+    status_hold_q <= acc_status;
   end
 
 endmodule

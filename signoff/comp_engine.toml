@@ -41,11 +41,13 @@ reason = "ring request and acknowledge toggles and the pclk alive flag, each int
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.req_write_q", "u_ring.req_addr_q", "u_ring.req_wdata_q", "u_ring.rdata_hold_q", "u_ring.status_hold_q"]
-reason = "held request and answer, loaded only after the synchronized toggle changes"
+to = ["u_ring.write_q", "u_ring.addr_q", "u_ring.wdata_q", "u_ring.data_q"]
+reason = "held request and answer, with no reset, read only after their synchronized toggle changes"
 
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n", "ring_rst_n"]
+to = ["*u_rst_*.stage_q"]
 modes = ["func"]
 reason = "asynchronous reset ports into the reset synchronizers"
 

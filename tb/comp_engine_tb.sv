@@ -1748,6 +1748,8 @@ module comp_engine_tb;
       longint fall_ps;
       longint launch_ps;
       longint response_ps;
+      longint cross_edge;
+      longint cross_ps;
       bit write = offset % 2 == 0;
       logic [31:0] value = 32'h0200_0000 + 32'(offset + 2);
       logic [7:0] expected;
@@ -1768,9 +1770,13 @@ module comp_engine_tb;
         end
       join
       ring_collect(start, packet(write, word, value), rdata, status);
-      // The ring crossing reset acts at once, so the fall alone decides the status, answer or not.
-      if (fall_ps < launch_ps) expected = ST_BUSY;
-      else if (fall_ps < response_ps) expected = ST_FAILED;
+      // The ring side of the crossing enters reset at the second ring_clk edge after the fall, so
+      // that edge decides the status, answer or not.
+      cross_edge = ring_edge + (fall_ps - ring_rise_ps) / RING_PERIOD_PS;
+      while (ring_edge_time(cross_edge) <= fall_ps) cross_edge++;
+      cross_ps = ring_edge_time(cross_edge + 1);
+      if (launch_ps > cross_ps) expected = ST_BUSY;
+      else if (response_ps > cross_ps) expected = ST_FAILED;
       else expected = ST_OK;
       say($sformatf("reset %0d ps after the launch: %s", fall_ps - launch_ps, status_name(status)));
       check_status($sformatf("%s with a pclk reset %0d ps after the launch", write ? "write" : "read", fall_ps - launch_ps),

@@ -60,6 +60,10 @@ module ring_busy_miter (
   // clears a latch.
   initial assume (gold_latches == mutant_latches);
 
+  // Power up the held request and answer alike too: they have no reset, and the invariant below
+  // holds them equal in every later step.
+  initial assume (gold_control == mutant_control);
+
 `ifdef PLANTED_SEARCH
   logic ring_clk_past;
 
