@@ -145,6 +145,51 @@ figure exceeds the goal's bound and the goal fails. Its run on the RTL of
 ``0aae9ef`` gave 8 cycles over 4,080 write-backs, with every run of the bench
 passing, and the goal failed (8 against at most 5).
 
+Ring crossing resets
+--------------------
+
+A zero-delay simulation clears every bit of a flop at once. On silicon the
+clear reaches the bits about 1 ns apart, and a flop in the other clock domain
+that samples them within that time takes a mix of old and cleared values.
+``tests/cases/crossing_reset/run.sh`` models that spread. It builds the
+testbench ``crossing_tb`` around ``comp_engine`` with Verilator, and the
+testbench watches the held request, the ring side of the crossing and the held
+answer of ``ring_slave``. When a reset net falls and one of these flops clears
+in the same instant, the testbench holds a random subset of its bits at the
+old value and clears them one at a time within 1 ns.
+
+Case 1 drops ``ring_rst_n`` 0.1 to 0.9 ns before the pclk edge that copies a
+write of ``GAMMA[1][1]``. After the resets it reads back ``CTRL``, ``STATUS``,
+``AGING_SCALE``, the coefficients, the gamma and curve tables and an aging-map
+word. Only ``GAMMA[1][1]`` may change, and only to the value written. Case 2
+drops ``pix_rst_n`` at the same offsets before the response edge of a read of
+``ID``, while byte 7 of a second read is at that edge. A launched read must
+get OK with the ``ID`` value or FAILED, and a read that was not launched must
+get BUSY. Each case runs 40 trials, five offsets for each of eight fixed
+seeds, so that every run gives the same result.
+
+The script runs the test on the RTL, then applies ``async_clear.patch`` to a
+copy of ``rtl/`` in ``build/sim_own/crossing_reset`` and runs it again. The
+patch restores the asynchronous clears of the held request and the held
+answer, and lets ``pix_rst_n`` clear the ring side of the crossing at once.
+The script passes only when the RTL passes and the copy fails, and it names
+the cases that caught the copy. On the RTL of ``5fe994c``, in which those
+flops have no reset and ``pix_rst_n`` reaches the ring crossing at the second
+``ring_clk`` edge, all 80 trials pass. The copy failed 6 of the 40 trials
+of case 1, where the pclk side wrote ``GAMMA[0][0]``, ``ROW_COEF[1]`` or ``CTRL``, or part of the data into
+``GAMMA[1][1]``. It also failed 4 of the 40 trials of case 2, where the first
+read answered PENDING. The script takes about 30 s. If you run the testbench
+with ``+no_skew``, the copy passes as well.
+
+The skew acts on flop outputs only, and every flop that samples them at one
+edge sees the same value. A status byte mixed bit by bit, or a launch that
+reaches some flops and not others, therefore does not appear in this
+simulation. Case 2 catches the copy only through PENDING, and the second read
+is refused in both designs, so it checks only that a refused read gets BUSY.
+Only a few trials of each case catch the copy, so the result rests on the
+draws of the fixed seeds. Clock-to-output delay, metastability and the skew of
+the pclk-side flops that ``pix_xrst_n`` clears are not modelled.
+
 Running
 -------
 

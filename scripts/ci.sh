@@ -59,6 +59,7 @@ step flow_check_cases make check-flow-cases NUM_CORES="$FLOW_JOBS"
 step early make ci-early JOBS="$FLOW_JOBS"
 step reset_sim scripts/reset_sim.sh
 step reset_sim_cases tests/cases/reset_sim/run.sh
+step crossing_reset tests/cases/crossing_reset/run.sh
 step views_lef_cases tests/cases/views_lef/run.sh
 step gds_fill_cases tests/cases/gds_fill/run.sh
 step own_checks_cases tests/cases/own_checks/run.sh
