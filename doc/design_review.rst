@@ -282,3 +282,47 @@ the views; the covering column gives what the runs measured.
      - Keep the routable floorplan of route-1 (28.2%), with utilization and
        the die-area goal in signoff/pending.
      - Runs grt-5 (overflow 73,174) and grt-6 (71,056).
+
+Ring crossing after layout
+--------------------------
+
+Found by reasoning about the clear's spread on silicon after the block had
+been laid out, not by a review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C-1
+     - High
+     - A ring reset cleared the held request asynchronously to pclk. Falling
+       just before the pclk edge that copies a write of ``GAMMA[1][1]``, it
+       could turn the write into a write of ``CTRL`` or another register
+       with part of the data.
+     - The held request and the held answer have no reset and change only
+       at a launch or when an access is done.
+     - ``tests/cases/crossing_reset/run.sh``, case 1, which fails 6 of 40
+       trials with the clears restored.
+   * - C-2
+     - High
+     - A pclk reset cleared the ring side of the crossing at once, while the
+       ring pipeline sampled it at a response edge, so the status byte or
+       the read data could settle at a value that the status table does not
+       allow.
+     - The ring crossing reset takes ``pix_rst_n`` through two ``ring_clk``
+       flops and asserts at the second edge.
+     - ``tests/cases/crossing_reset/run.sh``, case 2 (4 of 40 trials fail
+       with the old reset), and ``test=reset_sweep`` for the new edge.
+   * - C-3
+     - Medium
+     - The constraints and the integrator's guide gave ``scan_en`` and
+       ``test_mode`` input delays and a budget that no sign-off mode times,
+       because case analysis holds both.
+     - The guide says that their transitions are not timed and how long
+       ``scan_en`` must settle around a capture pulse.
+     - Not checked by any run (integrator's guide, Test mode).
