@@ -361,7 +361,8 @@ in control logic. With the logged SRAM models named as the macro models, the
 function checks (lock, design, bench, coverage and mutants, two threads) on
 the RTL of ``0aae9ef`` caught 29 of 30 and 19 of 20, with lines 99.5% and
 branches 99.4% covered, the same as on commit ``0aae9ef`` with the kit's
-models. The survivors of this and earlier draws are answered by the runs
+models. On the RTL of ``5fe994c``, with the ring crossing's resets changed,
+they caught 28 of 30 and 19 of 20, with the same coverage. The survivors of this and earlier draws are answered by the runs
 named:
 
 .. list-table::
@@ -433,3 +434,16 @@ named:
        the RTL of ``0aae9ef``.
    * - A low partial-product bit of lane 5 (gain_lane), from an earlier draw
      - None found. It changes a sum bit below the rounding.
+   * - ``pix_rst_n`` stuck at 1 in the data of the pclk crossing reset
+       synchronizer (reset_sync in ``u_rst_pix_cross``, line 29)
+     - None found, and not proved. With the mutant a pclk reset alone leaves
+       the pclk side of the crossing running, and the ring side's cleared
+       request toggle makes it take the held request again. That happens
+       within about 170 ns of the fall, while the 12-cycle minimum keeps the
+       rest of the pclk domain in reset, and the SRAM input registers and the
+       register file ignore it. The acknowledge toggle then matches the
+       cleared request toggle again. ``resets`` reads another register first
+       after a pclk reset that follows an odd number of accesses, and ends
+       such a run with a refused map write, whose replay outside the guard
+       would change the word. Both checks pass with the mutant applied by
+       hand.

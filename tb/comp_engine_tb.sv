@@ -1709,10 +1709,25 @@ module comp_engine_tb;
     reg_write(A_AGING_SCALE, 32'd3);
     pix_reset_pulse(12);
     settle();
+    // read another register first, so that a stale answer of the last access shows
+    reg_expect(A_ID, ID_VALUE);
     reg_expect(A_AGING_SCALE, 32'd16);
     wait_ring(30);
     reg_expect(A_AGING_SCALE, 32'd16);
     reg_expect(A_CTRL, 32'h0);
+
+    // A refused map write leaves its request held, and only the pclk crossing reset keeps a pclk
+    // reset from taking it again while the guard is cleared.
+    say("refused map write as the last of an odd number of accesses, then a pclk reset alone");
+    pix_reset_pulse(12);
+    settle();
+    reg_write(word, 32'h0000_1234);
+    reg_write(A_CTRL, COMP_EN);
+    reg_write(word, 32'h0000_5A5A, ST_REFUSED);
+    pix_reset_pulse(12);
+    settle();
+    wait_ring(30);
+    reg_expect(word, 32'h0000_1234);
 
     say("odd number of accesses, then a ring reset alone");
     reg_write(word, 32'h0000_1111);
