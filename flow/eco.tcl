@@ -562,27 +562,84 @@ check_antennas -report_file $::env(REPORTS_DIR)/${eco_stem}_antennas.log
 # Check the route
 # A net unrouted for DRT-1231 in the last antenna round can be a reset net of a thousand pins,
 # and its route can end with violations: run route-9's first round ended with 135 shorts and 23
-# other violations after such a reroute. The signal nets that the report names are then unrouted
-# and routed again, up to twice, before the stage gives up.
+# other violations after such a reroute. In run route-10 the first round's route stalled at 130
+# shorts and spacing faults on met1 and met2 in a dense read-multiplexer area, the same count
+# from the 5th to the 8th pass, and routing the named nets again left the same 130. So each
+# retry also unroutes every signal net whose guides pass within a halo of a violation, 5 um,
+# then 15 and 40 um, so that the router can move the wires around the faults too.
 proc eco_violations {drc_report} {
   set stream [open $drc_report]
   set text [read $stream]
   close $stream
   set nets {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] { lappend nets $name }
-  return [list [regexp -all -line {^\s*violation type:} $text] [lsort -unique $nets]]
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  return [list [regexp -all -line {^\s*violation type:} $text] [lsort -unique $nets] $boxes]
 }
-lassign [eco_violations $drc_report] violations violating_nets
-for {set retry 1} {$retry <= 2 && $violations > 0} {incr retry} {
+
+# Name the signal nets whose guides come within a halo of any of the boxes
+# The areas are binned on a 10 um grid, so that each guide is compared with the areas of its bins only.
+proc eco_nets_near {block boxes halo} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {10 * $dbu}]
+  set bins [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [list [expr {round(($x0 - $halo) * $dbu)}] [expr {round(($y0 - $halo) * $dbu)}] \
+      [expr {round(($x1 + $halo) * $dbu)}] [expr {round(($y1 + $halo) * $dbu)}]]
+    lassign $area ax0 ay0 ax1 ay1
+    for {set bx [expr {$ax0 / $bin}]} {$bx <= $ax1 / $bin} {incr bx} {
+      for {set by [expr {$ay0 / $bin}]} {$by <= $ay1 / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $area
+      }
+    }
+  }
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    set near 0
+    foreach guide [$net getGuides] {
+      set guide_box [$guide getBox]
+      set gx0 [$guide_box xMin]
+      set gy0 [$guide_box yMin]
+      set gx1 [$guide_box xMax]
+      set gy1 [$guide_box yMax]
+      for {set bx [expr {$gx0 / $bin}]} {$bx <= $gx1 / $bin && !$near} {incr bx} {
+        for {set by [expr {$gy0 / $bin}]} {$by <= $gy1 / $bin && !$near} {incr by} {
+          if {![dict exists $bins "$bx,$by"]} continue
+          foreach area [dict get $bins "$bx,$by"] {
+            lassign $area x0 y0 x1 y1
+            if {$gx1 >= $x0 && $gx0 <= $x1 && $gy1 >= $y0 && $gy0 <= $y1} {
+              set near 1
+              break
+            }
+          }
+        }
+      }
+      if {$near} break
+    }
+    if {$near} { lappend names [$net getName] }
+  }
+  return $names
+}
+
+lassign [eco_violations $drc_report] violations violating_nets violation_boxes
+set retry_halos {5 15 40}
+for {set retry 1} {$retry <= [llength $retry_halos] && $violations > 0} {incr retry} {
+  set halo [lindex $retry_halos [expr {$retry - 1}]]
+  set names [lsort -unique [concat $violating_nets [eco_nets_near $block $violation_boxes $halo]]]
   set unrouted 0
-  foreach name $violating_nets {
+  foreach name $names {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} { incr unrouted [eco_unroute $net] }
   }
-  puts "eco: $violations routing violations; $unrouted of their nets unrouted, routing again ($retry of 2)"
+  puts "eco: $violations routing violations; $unrouted nets unrouted within $halo um of them, routing again ($retry of [llength $retry_halos])"
   if {$unrouted == 0} break
   eco_detailed_route $block $route_args
-  lassign [eco_violations $drc_report] violations violating_nets
+  lassign [eco_violations $drc_report] violations violating_nets violation_boxes
 }
 puts "eco: $violations routing violations"
 if {$violations > 0} { error "eco: the route has $violations violations, see $drc_report" }
