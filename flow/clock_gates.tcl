@@ -86,11 +86,9 @@ puts "clock_gates: $split gates split into $added more copies of at most $gate_g
 # (run route-7), a 100 um bound raised the pclk mean 0.17 ns (trial gs100, runs/cts-4.rst).
 # A clkbuf_8 at the group's centre drives such a group instead, and the gate drives the buffer
 # alone. The load is estimated as 2.3 fF per register and PCLK_GATE_WIRE_FF fF of wire per um of
-# span; groups over PCLK_GATE_LOAD_FF get the buffer (0: none, the default). Run route-9 with 40
-# took route-8's 2,268 clock pins over 0.20 ns at ss (extracted, before the ECO stage) to 664 and
-# its worst from 0.320 to 0.241 ns, but its ECO stage stopped twice after DRT-1231 at a
-# register's reset pin (runs/route-9.rst), so it is off until the ECO stage routes that layout.
-set gate_load_limit [expr {[info exists ::env(PCLK_GATE_LOAD_FF)] ? $::env(PCLK_GATE_LOAD_FF) : 0}]
+# span; groups over PCLK_GATE_LOAD_FF, 40 fF by default, get the buffer (0: none). Run route-11
+# routed so, and its clock pins passed sign-off's slew limit at every corner (runs/route-11.rst).
+set gate_load_limit [expr {[info exists ::env(PCLK_GATE_LOAD_FF)] ? $::env(PCLK_GATE_LOAD_FF) : 40}]
 set gate_wire_ff [expr {[info exists ::env(PCLK_GATE_WIRE_FF)] ? $::env(PCLK_GATE_WIRE_FF) : 0.28}]
 set drive_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set dbu [$block getDbUnitsPerMicron]

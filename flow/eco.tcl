@@ -564,9 +564,10 @@ check_antennas -report_file $::env(REPORTS_DIR)/${eco_stem}_antennas.log
 # and its route can end with violations: run route-9's first round ended with 135 shorts and 23
 # other violations after such a reroute. In run route-10 the first round's route stalled at 130
 # shorts and spacing faults on met1 and met2 in a dense read-multiplexer area, the same count
-# from the 5th to the 8th pass, and routing the named nets again left the same 130. So each
-# retry also unroutes every signal net whose guides pass within a halo of a violation, 5 um,
-# then 15 and 40 um, so that the router can move the wires around the faults too.
+# from the 5th to the 8th pass, and routing the named nets again left the same 130. Each retry
+# also unroutes every signal net whose guides pass within a halo of a violation, 5 um, then 15
+# and 40 um, so that the router can move the wires around the faults too. On route-10 the 5 um
+# and 15 um retries still ended at the same 130, at pins of cells that the ECO had not moved.
 proc eco_violations {drc_report} {
   set stream [open $drc_report]
   set text [read $stream]

@@ -58,6 +58,10 @@ export STAGE_MARGINS
 # tree builder's (builder, the tree of runs route-1 to route-3)
 PCLK_TREE ?= own
 export PCLK_TREE
+# Clock gates whose registers' estimated load exceeds this many fF drive them through a clkbuf_8
+# (flow/clock_gates.tcl; 0 for none, as in the runs up to route-10)
+PCLK_GATE_LOAD_FF ?= 40
+export PCLK_GATE_LOAD_FF
 # Macro arrangement (flow/geometry.tcl)
 FLOORPLAN_VARIANT ?= east
 export FLOORPLAN_VARIANT
@@ -86,7 +90,7 @@ $(FLOW_KEYS)/place.key: $(FLOW_KEYS)/floorplan.key FORCE
 $(FLOW_KEYS)/cts.key: $(FLOW_KEYS)/place.key FORCE
 	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/place.key \
 		--files $(FLOW_ROOT)/flow/cts.mk $(FLOW_ROOT)/constraints/comp_engine.sdc $(FLOW_HOOKS_CTS) \
-		--text "STAGE_MARGINS=$(STAGE_MARGINS)" "PCLK_TREE=$(PCLK_TREE)"
+		--text "STAGE_MARGINS=$(STAGE_MARGINS)" "PCLK_TREE=$(PCLK_TREE)" "PCLK_GATE_LOAD_FF=$(PCLK_GATE_LOAD_FF)"
 
 $(FLOW_KEYS)/grt.key: $(FLOW_KEYS)/cts.key FORCE
 	@$(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py $@ --after $(FLOW_KEYS)/cts.key \

@@ -133,7 +133,7 @@ Every query in the SDC goes through `sdc_ports` or `sdc_flop_pins`, which record
 
 `flow/cts.tcl` runs before the tree builder. It splits every clock gate with more than 16 registers into copies of `sdlclkp_4` that share its enable and test enable, one for each placed group of 16 registers (`flow/clock_gates.tcl`), and takes the SRAM clock pins off pclk. The tree builder uses `clkbuf_8` and `clkbuf_16` with clusters of 20 registers within 60 um (`flow/cts.mk`).
 
-`PCLK_TREE=own`, the default, builds the pclk tree without the tree builder (`flow/pclk_tree.tcl`, from `flow/post_cts.tcl`): leaf `clkinv_8` cells of at most 16 sinks within 150 um in width plus height (`PCLK_LEAF_SPAN`), levels of `clkinv_16` with at most eight loads each, a `clkinv_16` of its own beside its driver for every branch from the second level up, and a `clkinv_16` root at the centre, or none when the pin buffer can drive the top repeaters, so that every sink sees an even number of inversions; groups are made by splitting along the longer side. Clock gates then drive at most 8 registers within 150 um (`PCLK_GATE_GROUP`, `PCLK_GATE_SPAN`) each without a subtree, each at the centre of its own registers (`flow/clock_groups.tcl` makes the groups of all three); with `PCLK_GATE_LOAD_FF` set (off by default), a gate whose registers' estimated load (2.3 fF per register and `PCLK_GATE_WIRE_FF`, 0.28 fF, of wire per um of span) exceeds it drives them through a `clkbuf_8` at their centre (`sdlclkp_4` is the strongest gate cell, and route-6a's gates of 8 over 124 to 144 um gave up to 186 ps at tt; trial gb40 in runs/cts-4.rst; run route-9 with 40 stopped in the ECO stage, runs/route-9.rst), the tree builder builds ring_clk only and without its clock-net repair, an SRAM clock pin beside a leaf inverter gets a `clkinv_8`, and the pixel branch aims at the tree's mean up to 2.7 ns, with the input registers' leaves one `clkbuf_16` below its root and the output registers' leaves on the root, so that the outputs sit on the early side of sign-off's window (runs/cts-4.rst). At ss and before repair it takes the pclk mean on route-3b's placement from 3.37 ns (the tree without repeaters, runs/cts-2.rst) to 2.53 ns (runs/cts-3.rst). `PCLK_TREE=builder` gives the tree builder's tree of runs route-1 to route-3.
+`PCLK_TREE=own`, the default, builds the pclk tree without the tree builder (`flow/pclk_tree.tcl`, from `flow/post_cts.tcl`): leaf `clkinv_8` cells of at most 16 sinks within 150 um in width plus height (`PCLK_LEAF_SPAN`), levels of `clkinv_16` with at most eight loads each, a `clkinv_16` of its own beside its driver for every branch from the second level up, and a `clkinv_16` root at the centre, or none when the pin buffer can drive the top repeaters, so that every sink sees an even number of inversions; groups are made by splitting along the longer side. Clock gates then drive at most 8 registers within 150 um (`PCLK_GATE_GROUP`, `PCLK_GATE_SPAN`) each without a subtree, each at the centre of its own registers (`flow/clock_groups.tcl` makes the groups of all three); with `PCLK_GATE_LOAD_FF` at 40 fF (the default; 0 turns it off), a gate whose registers' estimated load (2.3 fF per register and `PCLK_GATE_WIRE_FF`, 0.28 fF, of wire per um of span) exceeds it drives them through a `clkbuf_8` at their centre (`sdlclkp_4` is the strongest gate cell, and route-6a's gates of 8 over 124 to 144 um gave up to 186 ps at tt; trial gb40 in runs/cts-4.rst; run route-9 with 40 stopped in the ECO stage, runs/route-9.rst; run route-11 with 40 passed sign-off's clock-pin slew, runs/route-11.rst), the tree builder builds ring_clk only and without its clock-net repair, an SRAM clock pin beside a leaf inverter gets a `clkinv_8`, and the pixel branch aims at the tree's mean up to 2.7 ns, with the input registers' leaves one `clkbuf_16` below its root and the output registers' leaves on the root, so that the outputs sit on the early side of sign-off's window (runs/cts-4.rst). At ss and before repair it takes the pclk mean on route-3b's placement from 3.37 ns (the tree without repeaters, runs/cts-2.rst) to 2.53 ns (runs/cts-3.rst). `PCLK_TREE=builder` gives the tree builder's tree of runs route-1 to route-3.
 
 `flow/post_cts.tcl` then puts a `clkbuf_16` just inside each clock pin (`flow/clock_pins.tcl`), drives each SRAM clock pin from its own `clkbuf_8` fed beside the nearest leaf buffer (`flow/sram_clock.tcl`), moves the pixel port registers onto a branch of their own from the pin buffer (`flow/pixel_clock.tcl`: a `clkbuf_16` among them and a `clkbuf_8` for each group of 16 free registers or a copy of the clock gate for each group of 8), repairs the clock nets again, reads the SDC again with `::clock_tree_built` set, delays the pixel branch toward the tree's mean arrival but no later than 1.9 ns at ss with the tree builder's tree and 2.7 ns with the flow's own, and repairs design rules, setup and hold. The pixel budgets count from the pclk pin, so the insertion delay to the output registers comes out of the output budget. `SKIP_CTS_REPAIR_TIMING=1` keeps the stock repair from running before the constraints are read against the tree. `scripts/clock_tree.tcl` measures each tree at one corner per session.
 
