@@ -439,3 +439,25 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - 0 (router)
      - 0.452
      - route-8
+   * - route-10
+     - ``5fe994c`` (ring crossing mend), empty build folder; ECO stage again at ``6c0e988``
+     - stopped in the ECO stage (130 routing violations in the first round, unchanged by retries)
+     - 65,641 at synthesis
+     - +0.009 routed, before the ECO stage (ECO stage's report)
+     - 0
+     - +0.469 ss, +0.130 ff (routed)
+     - 0
+     - 0 (detailed route), 130 (ECO route)
+     - 0.452
+     - route-10
+   * - route-11
+     - ``5fe994c`` with ``PCLK_GATE_LOAD_FF=40`` (the default from ``fd6da2d``), empty build folder
+     - sign-off: SIGNOFF FAIL, 26 pass; clocks and electrical fail only on their pending rows, rebuilt on route-8's views; goals open (die area)
+     - 65,641 at synthesis; 62,443 logic cells in the layout
+     - +0.177 (sign-off, ss, pixel output)
+     - 0
+     - +0.481 ss, +0.160 tt, +0.102 ff; shift outputs +0.049 ff
+     - 0
+     - 0 (router, kit DRC)
+     - 0.452
+     - route-11
