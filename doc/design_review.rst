@@ -235,7 +235,10 @@ the views; the covering column gives what the runs measured.
        fixed in ``98c4343``). On route-8, with that fix, port skew passes at
        every corner (0.480 ns at ss), every pixel output meets setup
        (+0.044 ns at ss), and the own check's 2 ns insertion (2.633 ns
-       derated) and 0.3 ns window stay pending (runs/route-8.rst).
+       derated) and 0.3 ns window stay pending (runs/route-8.rst). On
+       route-11 the port skew is 0.440 ns and the pixel outputs meet setup
+       by +0.177 ns at ss, with the own check at 2.659 ns derated and 5
+       output registers outside its window (runs/route-11.rst).
    * - F-7
      - Medium
      - The prose put addr0 on the west edge and addr1 on the east edge, but

@@ -21,16 +21,16 @@ table names its source; a figure marked route 2 is from that run and holds
 for the release too, since the ECO stage moved only 78 cells and left the
 outline, pins and grid as they were.
 
-Since the record *Route 8: the ECO stage with its neighbours free and
-three rounds*, the Liberty models under ``views/`` are those of run route-8
-(commit ``559b686``), whose layout has the same outline, pins and grid as
-the release's (the abstract LEF is unchanged); release 1.0's models stay in
-the tag ``release-1.0``. This guide has not been rewritten since the
-release: its timing figures are the release's. Route-8's pclk tree is the
-flow's own, with a mean insertion delay of about 2.89 ns at ss against
-4.36 ns in route-4, and its pixel output registers are clocked 0.48 ns
-before that mean, so the models' clock-to-output and setup arcs differ from
-the release's.
+Since the record *Route 11: the ring crossing mend with gate buffers*, the
+Liberty models under ``views/`` are those of run route-11 (commit
+``5fe994c``, the RTL with the ring crossing's resets changed), whose layout
+has the same outline, pins and grid as the release's (the abstract LEF is
+unchanged); release 1.0's models stay in the tag ``release-1.0``. This guide
+has not been rewritten since the release: its timing figures are the
+release's. Route-11's pclk tree is the flow's own, with a mean insertion
+delay of about 2.80 ns at ss against 4.36 ns in route-4, and its pixel
+output registers are clocked up to 0.44 ns before that mean, so the models'
+clock-to-output and setup arcs differ from the release's.
 
 Views
 -----
