@@ -452,7 +452,7 @@ standard-cell area at synthesis, without the nine SRAMs (2.373 mm2).
      - route-10
    * - route-11
      - ``5fe994c`` with ``PCLK_GATE_LOAD_FF=40`` (the default from ``fd6da2d``), empty build folder
-     - sign-off: SIGNOFF FAIL, 26 pass; clocks and electrical fail only on their pending rows, rebuilt on route-8's views; goals open (die area)
+     - sign-off: SIGNOFF FAIL, 26 pass (clocks and electrical only on their pending rows, rebuilt on route-8's views); again at ``453a603`` with those mended: SIGNOFF OPEN, 30 pass, goals open (die area)
      - 65,641 at synthesis; 62,443 logic cells in the layout
      - +0.177 (sign-off, ss, pixel output)
      - 0

@@ -115,7 +115,19 @@ utilization 28.2%; clock_tree, with the pixel output insertion at 2.659 ns
 derated against 2 ns and 5 of 63 output registers 0.301 to 0.400 ns before
 the own check's mean of 2.733 ns; rc_fit, 39.8% of 6,218 nets within 10%.
 
+Sign-off again at ``453a603``, which removes the two rows and commits this
+run's views (``signoff run signoff/comp_engine.toml -j 8 --out
+build/signoff/confirm`` in the same clone and build, 25 min):
+
+::
+
+  PASS  rebuilt      4 of 4 items passed, 0 s
+  PASS  electrical   19 of 19 items passed, 244 s
+  PASS  clocks       16 of 16 items passed, 499 s
+  OPEN  goals        3 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN comp_engine (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+
 Not checked: whether the ECO stage at the head routes route-10's layout
 (without the gate buffers), where its first round stalled at 130
-violations (runs/route-10.rst). No later sign-off ran with the committed
-views and the two pending rows removed.
+violations (runs/route-10.rst).

@@ -32,19 +32,18 @@ the retry after routing violations (`6c0e988`), which no round of
 route-11 needed. Release 1.0 (runs/release-1.0.rst, commit `3950406`) is
 still the last release.
 
-Route-11 ends in **SIGNOFF FAIL** with 26 checks passing. Every setup,
-hold, recovery and removal item of both modes at ss, tt and ff passes
-(worst setup +0.177 ns on a pixel output, worst hold +0.049 ns on a
-shift-mode output at ff), and so do clock-pin slew at tt (136.7 ps against
-150 ps), port skew (0.440 ns at ss against 0.5 ns) and every slew and
-capacitance item. `clocks` and `electrical` failed only because their
-pending rows had nothing left to cover, and `rebuilt` because `views/`
-held route-8's models; the commit that records route-11 removes both rows
-and puts route-11's models in `views/`. No sign-off has run since with
-those changes, so the verdict expected at the head, SIGNOFF OPEN on the
-die-area goal, is not yet a run's result. Open in `signoff/pending`: the
-die-area goal, and the own checks utilization, clock tree and layer RC
-fit.
+Route-11's own sign-off ended in SIGNOFF FAIL with 26 checks passing:
+`clocks` and `electrical` failed only because their pending rows had
+nothing left to cover, and `rebuilt` because `views/` held route-8's
+models. Commit `453a603` removes both rows and puts route-11's models in
+`views/`, and `signoff run` at that commit on route-11's build gives
+**SIGNOFF OPEN** with 30 checks passing and only the die-area goal open.
+Every setup, hold, recovery and removal item of both modes at ss, tt and
+ff passes (worst setup +0.177 ns on a pixel output, worst hold +0.049 ns
+on a shift-mode output at ff), and so do clock-pin slew at tt (136.7 ps
+against 150 ps), port skew (0.440 ns at ss against 0.5 ns) and every slew
+and capacitance item. Open in `signoff/pending`: the die-area goal, and
+the own checks utilization, clock tree and layer RC fit.
 
 The RTL changed after layout in `5fe994c`, which route-11 is the first
 layout of. No reset may now clear, at a time not tied to the reading
@@ -70,8 +69,8 @@ apply: every sign-off timing run already sees the whole layout.
 | RTL, reference model, testbench (7 runs), coverage and mutants in CI; gatesim on both netlists; aging read-modify-write 5 cycles | Layer RC fit 39.8% against 95% |
 | Ring crossing resets: own test `crossing_reset` in CI | Own check clock tree: the specification's 2 ns insertion (2.659 ns derated) and 0.3 ns window (5 output registers up to 0.400 ns before the mean at ss) |
 | Setup, hold, recovery and removal in func and shift mode at ss, tt and ff (worst setup +0.177 ns, worst hold +0.049 ns) | The bench takes 41 to 48 s against its 40 s aim |
-| Clock-pin slew at tt (136.7 ps) and port skew at every corner (pclk 0.440 ns at ss against 0.5 ns) | A sign-off run with route-11's views committed and the clocks and electrical rows removed |
-| Slew, capacitance and fanout at every corner; no SRAM address or mask pin over the flow's 1.0 ns limit | The transitions of `scan_en` and `test_mode`, which no sign-off mode times |
+| Clock-pin slew at tt (136.7 ps) and port skew at every corner (pclk 0.440 ns at ss against 0.5 ns) | The transitions of `scan_en` and `test_mode`, which no sign-off mode times |
+| Slew, capacitance and fanout at every corner; no SRAM address or mask pin over the flow's 1.0 ns limit | |
 | Routing: no overflow, no router violation, no antenna net; drc and lvs pass, with the fill in the GDS | |
 | Equivalence, RTL match, crossings, structure, IR drop 0.24%, power 138.3 mW | |
 | Stage margins: setup changes 0.059 ns from global route to extraction, within 0.3 ns | |
@@ -176,7 +175,7 @@ Figures come from run route-11 (commit `5fe994c`, gate buffers at 40 fF) unless 
 | Insertion delay to pixel output registers | under 2 ns at ss | 2.659 ns derated (pending; route-8: 2.633 ns) | own check `scripts/clock_tree.tcl` |
 | Global route overflow | none | 0 | flow log |
 | Antenna | none | 0 nets (route-4 to route-11) | antenna |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: `clocks` and `electrical` failed only on their pending rows (removed since), `rebuilt` on route-8's committed views (replaced since), and the die-area goal is open, in signoff/pending | route-11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, the die-area goal open (`signoff run` at `453a603` on route-11's build; route-11's own run: SIGNOFF FAIL on two spent pending rows and route-8's views) | route-11 |
 | Static IR drop | within 3% per rail | 0.24% (4.33 mV), estimate on the SRAMs' Liberty power; power 138.3 mW | ir, power |
 | Layer RC fit | within 10% on 95% of nets over 100 um | 39.8% of 6,218 nets (pending) | own check `scripts/rc_fit.tcl` |
 | Setup shift from global route to extraction | within 0.3 ns | 0.059 ns (+0.225 ns at global route, +0.167 ns extracted) with the stage margins applied | own check `scripts/stage_margins.tcl` |
